@@ -1,0 +1,271 @@
+.. ====================================================================
+.. interface.rst  Ports, registers and transfer rules of cpmd
+.. ====================================================================
+
+===========================
+Tomelloso-CPMD interface
+===========================
+
+1 Ports
+=======
+
+Every port is on one edge of the block, and every synchronous port is
+registered at that edge. Outputs are driven by flops only. The ports
+are listed in the following table.
+
+=====================  ===  =====  ==========  ====================================
+Port                   Dir  Width  Clock       Meaning
+=====================  ===  =====  ==========  ====================================
+``core_clk``           in   1                  core clock
+``core_rst_n``         in   1                  core reset, active low
+``pclk``               in   1                  APB clock
+``presetn``            in   1                  APB reset, active low
+``smp_valid``          in   1      core_clk    sample word offered
+``smp_ready``          out  1      core_clk    sample word taken when both high
+``smp_data``           in   32     core_clk    ``{mf1_q, mf1_i, mf0_q, mf0_i}``
+``smp_first``          in   1      core_clk    first word of a frame
+``smp_chan``           in   2      core_clk    channel, valid with ``smp_first``
+``smp_desc``           in   32     core_clk    descriptor, valid with ``smp_first``
+``dec_link_up``        out  1      core_clk    detector link logic out of reset
+``dec_peer_up``        in   1      core_clk    decoder link logic out of reset
+``dec_tx_valid``       out  1      core_clk    LLR beat to the decoder
+``dec_tx_data``        out  41     core_clk    ``{llr3, llr2, llr1, llr0, addr[8:0]}``
+``dec_tx_slot``        out  1      core_clk    decoding slot of the beat
+``dec_tx_chan``        out  2      core_clk    channel of the frame
+``dec_tx_frame``       out  4      core_clk    frame tag, arrival count modulo 16
+``dec_tx_first``       out  1      core_clk    beat of a frame's first pass
+``dec_tx_last``        out  1      core_clk    beat of a frame's final pass
+``dec_tx_credit``      in   1      core_clk    one pulse a free decoder entry
+``dec_rx_valid``       in   1      core_clk    reply beat from the decoder
+``dec_rx_data``        in   41     core_clk    ``{llr3, llr2, llr1, llr0, addr[8:0]}``
+``dec_rx_slot``        in   1      core_clk    decoding slot of the reply beat
+``dec_rx_credit``      out  1      core_clk    one pulse a free detector entry
+``dec_stop_valid``     in   1      core_clk    stop report
+``dec_stop_slot``      in   1      core_clk    decoding slot of the stop report
+``apb_psel``           in   1      pclk        APB select
+``apb_penable``        in   1      pclk        APB enable
+``apb_pwrite``         in   1      pclk        APB write
+``apb_paddr``          in   12     pclk        byte address
+``apb_pwdata``         in   32     pclk        write data
+``apb_prdata``         out  32     pclk        read data
+``apb_pready``         out  1      pclk        transfer complete
+``apb_pslverr``        out  1      pclk        transfer error
+``irq``                out  1      pclk        interrupt, active high level
+``test_mode``          in   1                  test mode, 0 in functional use
+``scan_en``            in   1                  scan shift enable
+``scan_in``            in   16                 scan chain inputs
+``scan_out``           out  16                 scan chain outputs
+=====================  ===  =====  ==========  ====================================
+
+The sample ports are on the west edge, the decoder ports on the east
+edge, and the APB, interrupt, clock, reset and scan ports on the south
+edge.
+
+2 Sample writer
+===============
+
+A sample word is taken in every cycle in which ``smp_valid`` and
+``smp_ready`` are both high. ``smp_first`` marks the first word of a
+frame, and ``smp_chan`` and ``smp_desc`` are read with it. A frame is
+exactly 2,048 words. The descriptor fields are given in the following
+table.
+
+=========  ======================================================
+Bits       Field
+=========  ======================================================
+3:0        trellis state after the marker
+4          index bit: 0 when the first code symbol uses 4/16
+14:5       initial phase, units of 2 pi / 1,024
+22:15      initial fractional timing, units of 1/256 sample
+30:23      amplitude, used as the first pass's metric scale; 0 is
+           taken as 1
+31         reserved, ignored
+=========  ======================================================
+
+The writer holds ``smp_ready`` high while a frame is open, and while no
+frame is open and a sample slot is free. It is low while the core is in
+reset, until the core has its configuration after a core reset, and
+while no sample slot is free between frames.
+
+- A word with ``smp_first`` high while a frame is open cuts that frame.
+  The cut frame is dropped, its slot is freed, ``FRAMES_CUT`` counts it
+  and ``IRQ_STATUS.CUT`` is set. The new word opens the next frame.
+- A word with ``smp_first`` low while no frame is open is taken and
+  discarded, and ``WORDS_DROPPED`` counts it.
+- A frame becomes ready for decoding when its 2,048th word is written.
+  Its tag is the count of complete frames modulo 16.
+
+3 Decoder links
+===============
+
+3.1 Beats
+---------
+
+A link beat ``dec_*_data`` is ``{llr3, llr2, llr1, llr0, addr[8:0]}``:
+four 8-bit LLRs of codeword bits ``4*addr`` to ``4*addr+3``, ``llr0``
+holding bit ``4*addr``. The LLRs on ``dec_tx`` are extrinsic,
+scaled and de-randomized. The LLRs on ``dec_rx`` are the decoder's
+extrinsic LLRs of codeword bits. ``dec_tx_chan``, ``dec_tx_frame``,
+``dec_tx_first`` and ``dec_tx_last`` travel with every beat.
+
+A pass sends each of the 512 addresses exactly once, in an order that
+the detector chooses. ``dec_tx_first`` is high on every beat of a
+frame's first pass and ``dec_tx_last`` on every beat of its final pass.
+
+3.2 Credits
+-----------
+
+Each direction is credit based. A sender holds one credit for each free
+entry that the receiver has announced, spends one for each beat, and
+sends only while it holds a credit. The decoder pulses
+``dec_tx_credit`` once a free entry; the detector pulses
+``dec_rx_credit`` once a free entry. The detector's receiver has 8
+entries and drains one beat a cycle. A credit pulse is one cycle high
+for each entry.
+
+3.3 Link state
+--------------
+
+``dec_link_up`` is high while the detector's link logic is out of reset
+and has its configuration. The link is up while ``dec_link_up`` and
+``dec_peer_up`` are both high. While it is down, both sides clear their
+credits and drop what they have queued, and the detector ignores
+``dec_tx_credit``, ``dec_rx_valid`` and ``dec_stop_valid``.
+
+When the link goes down the detector aborts every frame in a decoding
+slot. The running pass is stopped, the engines, the exchange stages and
+the output FIFO are flushed, and both decoding slots and their sample
+slots are released. ``FRAMES_ABORTED`` counts the frames. No
+``dec_tx_valid`` is raised after the link comes back until the flush
+is done, and the next beat sent belongs to a frame's first pass. When
+the link comes up the detector pulses ``dec_rx_credit`` once for each
+of its 8 entries, and then once for each entry it frees.
+
+3.4 Answer rules
+----------------
+
+Every pass gets exactly one answer. A pass that is not a frame's final
+one (``dec_tx_last`` low) is answered by a whole reply or by a stop
+report (``dec_stop_valid`` with ``dec_stop_slot``), never both. A final
+pass is answered by a stop report, which the decoder sends once it no
+longer needs that slot's data. A slot is reused only after its answer.
+
+- A reply carries all 512 addresses of the slot, in any order. The two
+  beats of one a-priori word (addresses ``2m`` and ``2m+1``) come back
+  to back, even address first, because the a-priori memory has no
+  write mask. A reply beat is accepted only while its slot waits for
+  the answer to a pass that is not final. Any other reply beat, and the
+  odd beat that does not follow its even beat, is dropped and counted
+  in ``BEATS_DROPPED``.
+- A stop report is accepted only while its slot waits for its answer
+  and no reply beat of that answer has arrived. Any other stop is
+  dropped and counted in ``STOPS_DROPPED``. An accepted stop ends the
+  frame.
+- The decoder never sends a reply beat for a slot before that slot's
+  pass has sent its last beat.
+
+For the stated throughput the last reply beat must arrive within 600
+cycles of the pass's last beat. A later reply only delays the slot's
+next pass.
+
+3.5 Frames and passes
+---------------------
+
+A frame takes a decoding slot when a slot is free, oldest complete
+frame first. At its first pass the slot latches the iteration limit. A
+pass is final when the frame's pass count reaches at least its latched
+limit. A frame ends with the stop report of any pass. ``FRAMES_DONE``
+counts frames ended by a stop report and sets ``IRQ_STATUS.DONE``.
+When both slots can run, the slot that did not run last goes first.
+
+4 Control registers
+===================
+
+4.1 Transfers
+-------------
+
+The control port is APB with a 12-bit byte address. Registers are 32
+bits wide at word addresses; ``apb_paddr[1:0]`` is ignored. A transfer
+completes without wait states, except a write to ``CONFIG``, which
+holds ``apb_pready`` low until the core has acknowledged the new
+configuration. An address that is not in the table below completes with
+``apb_pslverr`` high, reads 0 and writes nothing.
+
+4.2 Register map
+----------------
+
+The registers are listed in the following table. Counters are 16 bits,
+saturate at 65,535 and are cleared by a core reset.
+
+=======  ===============  ======  ============  =================================
+Offset   Name             Access  Reset         Fields
+=======  ===============  ======  ============  =================================
+0x000    ``ID``           RO      0x43504D44    block identifier
+0x004    ``CONFIG``       RW      0x0000000C    3:0 iteration limit, 1 to 12, a
+                                                value outside is clamped by the
+                                                core
+0x008    ``STATUS``       RO      0             0 core has its configuration,
+                                                1 link up, 2 handover busy
+0x00C    ``IRQ_STATUS``   W1C     0             0 DONE, 1 CUT, 2 STOP_DROP,
+                                                3 BEAT_DROP, 4 ABORT
+0x010    ``IRQ_ENABLE``   RW      0             same bits as ``IRQ_STATUS``
+0x014    ``FRAMES_DONE``  RO      0             15:0 frames ended by a stop
+0x018    ``FRAMES_CUT``   RO      0             15:0 frames cut short
+0x01C    ``STOPS_DROPPED``  RO    0             15:0 stop reports dropped
+0x020    ``BEATS_DROPPED``  RO    0             15:0 reply beats dropped
+0x024    ``FRAMES_ABORTED`` RO    0             15:0 frames aborted by the link
+0x028    ``WORDS_DROPPED``  RO    0             15:0 sample words outside a frame
+=======  ===============  ======  ============  =================================
+
+``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
+``IRQ_ENABLE`` is set. A core event sets its ``IRQ_STATUS`` bit within
+about 10 ``pclk`` cycles. A write of 1 clears a bit; an event in the
+same cycle wins over the clear.
+
+4.3 Configuration handover
+--------------------------
+
+The core holds its own copy of ``CONFIG``. The control unit hands the
+whole configuration to the core by a request and acknowledge handshake
+after every ``CONFIG`` write, after the APB reset ends, and when the
+core asks for it after a core reset. ``apb_pready`` of a ``CONFIG``
+write rises once the acknowledge has returned. Each decoding slot
+latches the limit at its frame's first pass, so a change never moves a
+frame that is already running. A limit lowered below a running frame's
+count has no effect on that frame.
+
+Status and counters return to the ``pclk`` domain by the same kind of
+handshake, as a snapshot taken in the core. A read returns the last
+snapshot, which is at most about 10 ``pclk`` cycles old.
+
+5 Requests that meet
+====================
+
+The following table gives the outcome wherever two requests can meet on
+one resource.
+
+===============================================  ===================================
+Case                                             Outcome
+===============================================  ===================================
+stop report and reply beat for one slot in one   the reply beat is taken, the stop
+cycle, before any reply beat                     is dropped and counted
+stop report for a slot after its first reply     dropped and counted
+beat
+stop report for a slot that waits for nothing    dropped and counted
+sample writer and an engine on one sample        cannot meet: the writer only writes
+memory                                           a free slot
+reply beat and an engine read on one a-priori    cannot meet: the reply writes only
+memory                                           a waiting slot
+two engines on one boundary memory in one        fixed priority, engine 0 first; the
+cycle                                            other waits, the schedule allows it
+APB write to ``CONFIG`` while a handover is      the write waits with ``apb_pready``
+running                                          low until the running one is
+                                                 acknowledged, then starts its own
+core reset in mid-transfer                       outputs fall at the first edge; the
+                                                 transfer in progress is lost
+APB reset in mid-transfer                        the transfer is abandoned,
+                                                 ``apb_pready`` stays low
+link goes down in mid-pass                       the pass is aborted and flushed
+                                                 (3.3)
+``IRQ_STATUS`` clear and an event on one bit     the event wins, the bit stays set
+===============================================  ===================================
