@@ -37,9 +37,9 @@ pass bound of 1,024/3 + 96 = 437 cycles, which the link cannot meet,
 because a pass sends 2,048 LLRs at four a beat, or 512 beats at one a
 cycle. Only the value 2 is built and signed off.
 
-The ports and registers are specified in the interface document
-(``doc/interface.rst``). This document gives the function, the number
-formats, the schedule, the memories and the physical plan.
+The ports and registers are specified in the Tomelloso-CPMD interface
+document. This document gives the function, the number formats, the
+schedule, the memories and the physical plan.
 
 2 Clocks, resets and modes
 ==========================
@@ -235,8 +235,18 @@ A state metric vector has 16 values of 10 bits. ``a >= b`` modulo 1,024
 means ``mod1024(a - b) < 512``, and ``max`` below uses that order. A
 branch metric is at most 255 and every state reaches every other in two
 steps, so the spread of a vector never exceeds 510 once it has run two
-steps from a start whose spread is at most 255. The modulo order is
-then exact.
+steps from a start whose spread is at most 255, and the modulo order of
+the metrics is exact. The four candidates of one state can spread
+further (up to 765), so the order of comparison is part of the
+definition:
+
+- ``max(a, b)`` returns ``a`` when ``mod1024(a - b) < 512`` and ``b``
+  otherwise, so a difference of exactly 512 returns ``b``.
+- The four-way maximum of a state is
+  ``max(max(c0, c1), max(c2, c3))``, with ``c_u`` the candidate of
+  symbol ``u``.
+- The sixteen-way maximum ``M`` of ``NORM`` is a balanced tree, first
+  over the pairs of states (0, 1), (2, 3) and so on.
 
 The forward recursion is
 
@@ -329,7 +339,8 @@ above the measured level, because underestimating the combining ratio
 costs more than overestimating it (the reference paper above, section
 V.D). A first pass uses the descriptor's phase, timing and amplitude in
 every window, the amplitude standing as the scale. The update is made
-after every pass that is not a frame's final pass.
+after every pass that is not a frame's final pass. A final pass
+computes its estimates but does not apply them.
 
 4 Data path
 ===========
@@ -474,7 +485,7 @@ All sixteen memories are ASAP7 platform SRAM macros behind wrappers.
 Each is single ported with a read latency of one cycle and has no write
 mask. The macros' shipped models are not used, because two are empty
 stubs and ``fakeram_256x128``'s ORs each write into the old word. The
-project's own model of each stands in ``rtl/mem/``.
+project's own model of each is used in simulation.
 
 ===================  =====  =========================================
 Macro                Count  Contents
@@ -574,8 +585,9 @@ most 35% of all cells. Flops and clock buffers use LVT or RVT.
 9 Verification
 ==============
 
-The reference model (``model/``) is bit-exact in SystemVerilog and
-comes with a fixed-point waveform generator. The self-checking
+The reference model is bit-exact in SystemVerilog and
+comes with a fixed-point waveform generator, both described in the
+Tomelloso-CPMD reference model and wave generator document. The self-checking
 testbench compares every beat on ``dec_tx`` with the model. It drives
 the decoder side with a model that keeps the answer rules of the
 interface document, returns scaled extrinsic LLRs, and can report a

@@ -133,7 +133,9 @@ package cpmd_pkg;
   localparam logic [254:0] PN = pn_sequence();
 
   function automatic logic pn_bit(input logic [10:0] index);
-    pn_bit = PN[index % 11'd255];
+    logic [10:0] position;
+    position = index % 11'd255;
+    pn_bit = PN[position[7:0]];
   endfunction
 
 endpackage

@@ -1,0 +1,92 @@
+.. ====================================================================
+.. design_review.rst  Review findings on the plan and their cover
+.. ====================================================================
+
+==========================
+Design review findings
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had no part
+in it and worked from the requirements and the plan alone. Each finding
+below was shown with a failing case and led to a change in the plan,
+which the specification and the interface document now carry. A second
+reading of the plan gave the cases S1 to S4. The last column names the
+testbench run or the layout run that covers the finding. The runs are
+described in the Tomelloso-CPMD verification plan, section 2.
+
+2 Findings
+==========
+
+The findings of the first review are listed in the following table.
+
+====  ==========================================  ========  ======================================  ============================
+No.   Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R1    A reply followed by a stop makes the        high      One answer a pass, never both; a stop   ``early_stop``
+      detector run another pass of an ended                 is taken only while its slot waits and
+      frame. A stop sent first lets the rest of             no reply beat has arrived; others are
+      the reply land in a reused slot.                      dropped and counted.
+R2    A reduction output frozen by the stall is   high      One registered stall with equal         ``backpressure``
+      taken again each stopped cycle by an                  latency to every unit with pass state;
+      ungated unit, and a read issued just                  valids qualified by it; read data
+      before the gate closes is lost.                       held by each memory wrapper.
+R3    With gates closed by a stall, control       high      Gates held open in reset; port          ``core_reset``, four-state
+      registers see no edge during reset, and               outputs from flops cleared in the       reset run, gate-level runs
+      a port keeps accepting until the                      first reset cycle.
+      pipelined reset reaches it.
+R4    After a core reset alone the detector's     high      ``dec_link_up`` and ``dec_peer_up``     ``core_reset``,
+      credits restart at zero while the                     levels; both sides clear credits and    ``link_reset``
+      decoder keeps its count.                              queues while either is low.
+R5    Three engines cannot meet their pass        high      ``ENGINES`` = 2.                        trial synthesis record,
+      bound, one engine misses the codeword                                                         ``workload`` figures
+      interval.
+R6    An ascending reply order makes the next     high      Reply words in any order; the next      ``workload``,
+      pass wait for late words.                             pass starts on a whole reply; the       ``slow_decoder``
+                                                            600-cycle turnaround is stated.
+R7    About 2,700 SRAM inputs need 50 ps of       medium    Memory clocks on the register tree      placed and routed runs
+      hold each, and back-to-back sample                    with an early offset; 20 um of rows     (hold buffers counted)
+      memories left no rows for hold cells.                 before every pin edge.
+R8    The 608-cycle bound had no slack for the    medium    Engine 1 two cycles behind; reduction   ``workload``,
+      output FIFO and a short credit loop.                  in five stages; at least 8 credits.     ``min_credit``
+R9    Boundary words at the stream seams and on   medium    Valid bit per word, cleared when a      model comparison in every
+      a first pass held stale data.                         frame takes the slot; seam rule fixed   run, gate-level runs
+                                                            in the model.
+R10   A configuration change or a core reset      medium    Configuration requested after core      ``apb_config``,
+      left the core and the register                        reset; limit latched at the first       ``core_reset``
+      disagreeing, and a lowered limit never                pass; final when the count reaches
+      ended a frame.                                        at least the limit; clamped 1 to 12.
+R11   Frames finish out of order under early      medium    Channel and frame tags on every beat.   every run (tag check)
+      stop and the decoder loses the channel.
+R12   The shipped ``fakeram_256x128`` model ORs   medium    The project's own models of the three   ``workload`` (slot reuse),
+      writes, and the other two models are                  macros.                                 gate-level runs
+      empty.
+====  ==========================================  ========  ======================================  ============================
+
+3 Second review
+===============
+
+The cases of the second reading are listed in the following table.
+Each was checked against the plan as it then stood.
+
+====  ==========================================  ========  ======================================  ============================
+No.   Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+S1    Port outputs masked by an asynchronously    high      Both edges of each reset are            ``core_reset``,
+      falling reset change between clock                    synchronized; port outputs come from    ``apb_reset``, bench-wide
+      edges, so a neighbour's flops can go                  flops cleared in the first reset        assertion that outputs
+      metastable.                                           cycle, the rest one cycle later.        change only after an edge
+S2    A final pass gets no answer, so its slot    high      A final pass is answered by a stop      ``slot_reuse``
+      is reused while the decoder may still                 report once the decoder no longer
+      read it.                                              needs the slot.
+S3    A short decoder reset in mid-pass lets      high      Link down aborts every frame, stops     ``link_reset``
+      the rest of the dead pass go out as new               and flushes the pass; the next beat
+      data.                                                 belongs to a first pass.
+S4    After an APB reset alone, the core and      medium    The end of the APB reset hands the      ``apb_reset``
+      the registers disagree on the                         reset configuration to the core, which
+      configuration.                                        applies it from each frame's next
+                                                            first pass; no APB transfer completes
+                                                            before the handover.
+====  ==========================================  ========  ======================================  ============================
