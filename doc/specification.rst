@@ -446,15 +446,15 @@ Stage                                           Cycles
 ==============================================  ======
 sample and a-priori read                        2
 interpolation and derotation                    5
-forward branch metrics                          2
+forward branch metrics                          3
 stack write and read                            2
-backward branch metrics                         2
+backward branch metrics                         3
 reduction                                       5
 extrinsic, scaling and de-randomization         3
 pairing into beats                              1
 output FIFO and transport to the east edge      5
 engine 1 offset                                 2
-margin                                          3
+margin                                          1
 ==============================================  ======
 
 Link back-pressure stops the whole pass. One registered stall signal

@@ -26,7 +26,7 @@ package cpmd_pkg;
   // ------------------------------------------------------------------
 
   localparam int LAT_FRONTEND   = 5;
-  localparam int LAT_BRANCH     = 2;
+  localparam int LAT_BRANCH     = 3;
   localparam int LAT_ACS        = 2;
   localparam int LAT_NORM       = 3;
   localparam int LAT_REDUCTION  = 5;
