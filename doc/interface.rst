@@ -85,7 +85,12 @@ Bits       Field
 The writer holds ``smp_ready`` high while a frame is open, and while no
 frame is open and a sample slot is free. It is low while the core is in
 reset, until the core has its configuration after a core reset, and
-while no sample slot is free between frames.
+while no sample slot is free between frames. The inputs are captured in
+flops before any logic, so the writer learns of a transfer one cycle
+late. When a frame has 2,047 words taken and no other sample slot is
+free, ``smp_ready`` is therefore low in each cycle after one in which
+the last word could have been taken, until the writer sees whether it
+was, and can be low for single cycles while that frame is open.
 
 - A word with ``smp_first`` high while a frame is open cuts that frame.
   The cut frame is dropped, its slot is freed, ``FRAMES_CUT`` counts it
@@ -229,7 +234,11 @@ The core holds its own copy of ``CONFIG``. The control unit hands the
 whole configuration to the core by a request and acknowledge handshake
 after every ``CONFIG`` write, after the APB reset ends, and when the
 core asks for it after a core reset. ``apb_pready`` of a ``CONFIG``
-write rises once the acknowledge has returned. Each decoding slot
+write rises once the acknowledge has returned. A ``CONFIG`` write while
+the core is in reset completes at once, and the core takes the value
+when it asks for the configuration after its reset. The APB side learns
+that the core is in reset through a synchronized status bit, which lags
+the core reset by about two ``pclk`` cycles. Each decoding slot
 latches the limit at its frame's first pass, so a change never moves a
 frame that is already running. A limit lowered below a running frame's
 count has no effect on that frame.
