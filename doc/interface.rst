@@ -124,8 +124,10 @@ Each direction is credit based. A sender holds one credit for each free
 entry that the receiver has announced, spends one for each beat, and
 sends only while it holds a credit. The decoder pulses
 ``dec_tx_credit`` once a free entry; the detector pulses
-``dec_rx_credit`` once a free entry. The detector's receiver has 8
-entries and drains one beat a cycle. A credit pulse is one cycle high
+``dec_rx_credit`` once a free entry. The detector announces 8 entries.
+Its receiver decides every beat one cycle after capture and never
+waits, so it needs no queue behind the credits, and it returns one
+credit for each beat decided. A credit pulse is one cycle high
 for each entry.
 
 3.3 Link state
@@ -136,6 +138,8 @@ and has its configuration. The link is up while ``dec_link_up`` and
 ``dec_peer_up`` are both high. While it is down, both sides clear their
 credits and drop what they have queued, and the detector ignores
 ``dec_tx_credit``, ``dec_rx_valid`` and ``dec_stop_valid``.
+``dec_peer_up`` is captured in a flop at the east edge, so once low it
+must stay low for at least two cycles.
 
 When the link goes down the detector aborts every frame in a decoding
 slot. The running pass is stopped, the engines, the exchange stages and
@@ -158,7 +162,8 @@ longer needs that slot's data. A slot is reused only after its answer.
 - A reply carries all 512 addresses of the slot, in any order. The two
   beats of one a-priori word (addresses ``2m`` and ``2m+1``) come back
   to back, even address first, because the a-priori memory has no
-  write mask. A reply beat is accepted only while its slot waits for
+  write mask. Idle cycles may separate the two beats of a pair, but any
+  other beat between them drops both. A reply beat is accepted only while its slot waits for
   the answer to a pass that is not final. Any other reply beat, and the
   odd beat that does not follow its even beat, is dropped and counted
   in ``BEATS_DROPPED``.
