@@ -400,8 +400,10 @@ exactly two register stages.
 In window period ``j`` (64 cycles) the forward array runs window ``j``
 of both streams and writes 64 stack words. In period ``j+1`` the
 backward array runs the same windows in descending symbol order from
-that stack memory, while the forward array fills the other one. A pass
-takes nine window periods. Engine 1 runs two cycles behind engine 0,
+that stack memory, while the forward array fills the other one. The
+last stack word of a window is also captured as it is written and feeds
+the first backward step directly, so the stack adds no cycles to the
+pass. A pass takes nine window periods. Engine 1 runs two cycles behind engine 0,
 so that the two engines' beats interleave on the link at one a cycle.
 
 5.2 Start vectors and the boundary memory
@@ -447,14 +449,14 @@ Stage                                           Cycles
 sample and a-priori read                        2
 interpolation and derotation                    5
 forward branch metrics                          3
-stack write and read                            2
+stack write and read                            0
 backward branch metrics                         3
 reduction                                       5
 extrinsic, scaling and de-randomization         3
 pairing into beats                              1
 output FIFO and transport to the east edge      5
 engine 1 offset                                 2
-margin                                          1
+margin                                          3
 ==============================================  ======
 
 Link back-pressure stops the whole pass. One registered stall signal
@@ -464,7 +466,8 @@ the output FIFO and the scheduler's pass counters. It acts through
 their clock gates, and every valid that leaves a stopped unit is
 qualified with it. Each memory wrapper captures its read data on the
 free-running clock in the cycle after the read and holds it until the
-reader takes it. The FIFO raises the stall at a level that leaves room
+wrapper's next read. A reader that issues reads in consecutive cycles
+keeps each word itself through a stall. The FIFO raises the stall at a level that leaves room
 for every beat still in the stages behind it, so no beat is lost or
 repeated.
 
