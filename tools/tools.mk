@@ -1,0 +1,88 @@
+# ====================================================================
+# tools.mk  Tool commands and kit files for the make flow
+# ====================================================================
+
+# --------------------------------------------------------------------
+# Tools
+# --------------------------------------------------------------------
+
+FLOW_HOME   ?= /opt/orfs/flow
+GATESYN     ?= gatesyn
+LAYPNR      ?= /usr/local/bin/laypnr
+OPENROAD    ?= openroad
+THREADS     ?= 8
+
+# --------------------------------------------------------------------
+# Kit
+# --------------------------------------------------------------------
+
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB  := $(ASAP7_DIR)/lib/NLDM
+ASAP7_LEF  := $(ASAP7_DIR)/lef
+TECH_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
+
+vt_libs = $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+
+SRAM_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+CELL_LIBS  := $(call vt_libs,RVT) $(call vt_libs,LVT) $(call vt_libs,SLVT)
+SRAM_LIBS  := $(foreach m,$(SRAM_NAMES),$(ASAP7_LIB)/$(m).lib)
+CELL_LEFS  := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS  := $(foreach m,$(SRAM_NAMES),$(ASAP7_LEF)/$(m).lef)
+
+# Flops without a scan twin, latches, SLVT flops and clock gates, and
+# the kit's small cells that crowd the pins.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
+            DFF*_SL SDF*_SL ICG* SDF*
+
+# --------------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------------
+
+synth_env = SYNTH_TOP=cpmd SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
+            SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+            SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
+            SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(abspath $(3))
+
+run_synthesis = $(synth_env) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || \
+                { tail -20 $(1)/synth.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------------
+
+# The flow's own DONT_USE_CELLS is overwritten by the platform, so
+# the list goes on the command line. Scan flops stay usable there.
+FLOW_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(1)) \
+       OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+       -o $(abspath $(2))/1_2_yosys.v -o $(abspath $(2))/1_2_yosys.sdc
+
+# A database of the layout tool is read back by itself alone, so
+# pictures and checks in other tools start from its DEF.
+write_def = echo 'read_db $(abspath $(1)); write_def $(abspath $(2))' > $(2).tcl && \
+            $(LAYPNR) -exit -no_init -threads $(THREADS) $(2).tcl > $(2).log 2>&1
+
+run_layout_tcl = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
+
+run_viewer = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) $(1)
+
+tool_versions:
+	@$(GATESYN) --version | head -1
+	@$(LAYPNR) -version | head -1
+	@$(OPENROAD) -version | head -1
+	@poppy --version | head -1
+	@eqcheck --version | head -1
+
+UNIT_MODULES := cpmd_control cpmd_sample_writer cpmd_sample_store cpmd_scheduler cpmd_engine \
+                cpmd_boundary_store cpmd_apriori_store cpmd_reestimator cpmd_exchange \
+                cpmd_frontend_dp cpmd_branch_metric cpmd_acs_array cpmd_reduction cpmd_metric_norm
+
+run_unit_count = SYNTH_KEEP="$(UNIT_MODULES)" $(synth_env) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || \
+                 { tail -20 $(1)/synth.log; exit 1; }
