@@ -1,0 +1,412 @@
+.. ====================================================================
+.. implementation.rst  Constraints, floorplan and layout flow of cpmd
+.. ====================================================================
+
+=====================================
+Tomelloso-CPMD implementation
+=====================================
+
+1 Design
+========
+
+The block is synthesized flat and laid out flat in ASAP7 at the slow
+corner (SS, 0.63 V, 100 C) with a core clock of 741 ps. Synthesis
+writes one netlist for the whole block, with the sixteen memories as
+black boxes taken from their Liberty views. The layout runs the stages
+of the OpenROAD flow scripts, with the project's own hooks for the
+floorplan, the memories, the pins, the power grid, the port registers
+and scan. Every stage leaves a database, and each stage is rerun only
+when the text of its inputs changes.
+
+All times below are in ps and all loads in fF, the units of the
+ASAP7 libraries. Distances are in um.
+
+2 Constraints
+=============
+
+2.1 Clocks and modes
+--------------------
+
+The two modes share one set of constraints and differ in the core
+period and the level of the test pins, as listed in the following
+table.
+
+==========  ============  ==========  =============  ===========
+Mode        ``core_clk``  ``pclk``    ``test_mode``  ``scan_en``
+==========  ============  ==========  =============  ===========
+``func``    741           10,000      0              0
+``shift``   10,000        10,000      1              1
+==========  ============  ==========  =============  ===========
+
+Both clocks carry 22 ps of setup and 8 ps of hold uncertainty. Cells
+and nets are derated by 5% early and late. The memories' Liberty views
+hold one typical table, which the slow and fast corners use as well, so
+the memory cells are derated by 10% each way instead.
+
+2.2 Drivers and loads
+---------------------
+
+The block's neighbours in the receiver drive and receive its ports
+from registers at their own edges, across a routing channel between
+the blocks. The driver and load of every port are derived from that
+arrangement.
+
+Each data input is driven by the neighbour's port buffer. A
+``BUFx4_ASAP7_75t_R`` is taken, half the strongest driver that the
+sign-off allows, as a typical port buffer of an ASAP7 block. The clock
+inputs come from the receiver's clock distribution and are given the
+strongest allowed driver, ``BUFx8_ASAP7_75t_R``.
+
+Each output drives a wire across the channel to the neighbour's port
+buffer. With a channel of 50 um on M4 at 0.19 fF/um and a buffer input
+of 0.51 fF, the load is
+
+    50 x 0.19 + 0.51 = 10.0 fF,
+
+which is set on every output.
+
+2.3 Port budgets
+----------------
+
+The external delay of each interface counts from the mean clock
+arrival at the block's registers, as the sign-off's procedure for port
+budgets gives it. The figures and the time left inside the block,
+after the setup uncertainty, are given in the following table.
+
+====================  ============  =============  ==============
+Ports                 Clock         Budget         Left inside
+====================  ============  =============  ==============
+``smp_*``             ``core_clk``  296 in, out    423
+``dec_*``             ``core_clk``  482 in, out    237
+``apb_*``             ``pclk``      4,000 in, out  5,978
+``irq``               ``pclk``      4,000 out      5,978
+``scan_in[0-14]``     ``core_clk``  0.3 period     0.7 period
+``scan_out[0-14]``    ``core_clk``  0.3 period     0.7 period
+``scan_in[15]``,      ``pclk``      3,000          6,978
+``scan_out[15]``
+====================  ============  =============  ==============
+
+The minimum delay of every port is 0, so that each port keeps its hold
+check. The 237 ps of a decoder link path hold the clock-to-output of
+the port register and the wire to the pin, so these registers are
+placed at the pins (4.4).
+
+2.4 Exceptions
+--------------
+
+Every exception is listed in the following table, with its reason.
+
+==========================================  ===========================================
+Exception                                   Reason
+==========================================  ===========================================
+case analysis on ``test_mode``,             static in each mode (2.1)
+``scan_en``
+10% derate on the memory cells              typical view only (2.1)
+``set_max_delay`` 1 core period from        asynchronous resets into two-stage
+``core_rst_n``, ``presetn``, with no hold   synchronizers
+``set_max_delay`` 1 core period between     asynchronous clocks, handshakes through
+``core_clk`` and ``pclk`` both ways, with   synchronizers with their data held stable
+no hold
+==========================================  ===========================================
+
+The crossings are bounded with ``-ignore_clock_latency``, so that the
+bound does not move with the clock tree. No path is cut whole and no
+clock group is declared.
+
+2.5 Flow constraints
+--------------------
+
+The layout reads the functional constraints with the test pins left
+free, so that the shift paths from each scan output to the next scan
+input get hold repair. The test pins then have an input delay of
+0.3 core period on ``core_clk``. After the clock tree is built, the
+constraints are read again with ``clock_tree_built`` set, and the port
+budgets then count from a reference register at the mean arrival.
+
+3 Synthesis
+===========
+
+3.1 Settings
+------------
+
+Synthesis reads the slow Liberty of the RVT, LVT and SLVT cells, RVT
+first, and the memories' Liberty last. The settings are listed in the
+following table.
+
+============================  ============================================
+Setting                       Value
+============================  ============================================
+hierarchy                     flat
+register policy               keep, with every register kept
+register polarity             as written
+clock gates                   the five instantiated ``ICGx1_ASAP7_75t_R``,
+                              kept
+cells not used                flops without a scan twin (``DFFHQx4``,
+                              ``DFFLQx4``, ``DFFASRHQN``), latches, scan
+                              flops, clock gates, SLVT flops, and the
+                              kit's ``xp`` and ``x1p`` sizes
+threads                       8
+============================  ============================================
+
+Flops are therefore LVT or RVT, and SLVT is allowed in logic up to 35%
+of all cells, which the Vt check holds after synthesis and after
+placement. Clock buffers are taken from LVT buffers by the clock tree.
+
+3.2 Size
+--------
+
+The first synthesis of the full RTL gave 126,737 cells and 23,453
+registers, with 19,204 um2 of memories and 17,458 um2 of standard
+cells, against the planned 80,000 cells and 13,000 um2. The count by
+unit, from a build of the same RTL with the units kept apart, is given
+in the following table. That build has 135,497 cells, since it does
+not optimize across the units. The RTL of the placed run of the
+record gave 153,207 cells and 27,108 registers.
+
+==========================  ========  ===========
+Unit                        Cells     Planned
+==========================  ========  ===========
+engine, each                54,200    30,000
+- front end                 4,900     6,000
+- branch metrics, two       18,000    8,000
+- recursion arrays, two     11,200    9,000
+- metric normalisation      2,000
+- reduction                 9,400     6,000
+- stack and control         8,700     1,000
+re-estimator                10,700
+exchange unit               5,400
+boundary store              3,800
+sample store                2,700
+control                     1,600
+a-priori store              1,000
+scheduler                   900
+sample writer               800
+rest of the block, total    26,900    20,000
+==========================  ========  ===========
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The core is sized at 56% utilization, counting standard cells and
+memories, from the synthesized netlist, with a height of 0.79 of the
+width. For the 40,325 um2 of instances of the current netlist,
+
+    40,325 / 0.56 = 71,966 um2, a core of 301.9 by 238.4 um,
+
+whose width-to-height ratio is 1.27. The die adds a margin of 1.08 um,
+four rows, on every side. The ratio leaves room for the stack pair
+between the sample memories and the east column (4.2): the widths
+along the north edge add up to
+
+    3 x 16.72 + 24 + 30 + (2 x 33.25 + 24) + 30 + 33.25 = 257.9 um,
+
+which the core exceeds by 44 um. The outline follows the netlist until
+the RTL is frozen, and the coordinates below are those of the current
+netlist.
+
+4.2 Memories
+------------
+
+Every memory has its pins on one vertical edge, on the left edge of
+the master. Orientations ``MY`` and ``R180`` turn them to the east.
+The engines take mirrored bands, engine 0 the north half and engine 1
+the south half, and the south band uses the mirror image in y of each
+northern orientation. A pin edge keeps a channel of 24 um, 20 um of
+rows behind the 2 um halo, and sees no back of another memory within
+30 um. The memories are found by master and by instance name, and take
+the slots given in the following table, with the corner of the north
+band. The south band has the same x.
+
+==============================  ========  ======  =========  ==========
+Memory                          Slot x    y       Orient     Pins face
+==============================  ========  ======  =========  ==========
+sample, slot 0                  1.08      155.25  MY         east
+sample, slot 1                  41.85     155.25  R0         west
+sample, slot 2                  58.59     155.25  MY         east
+stack 0                         127.28    192.51  MY         east
+stack 1                         184.57    192.51  R0         west
+boundary                        269.68    192.51  R0         west
+a-priori, slot 0                286.20    170.91  R0         west
+a-priori, slot 1                286.20    149.31  R0         west
+==============================  ========  ======  =========  ==========
+
+Sample slots 0 and 1 face each other across one channel at the west
+edge, and slot 2 faces east toward the front end. The stack pair of a
+band faces across one channel, centred between the sample memories
+and the east column. The boundary memory of each decoding slot stands
+at the east edge with the band's two a-priori memories below it. All
+corners lie on the site and row grid. Soft blockages cover the two
+channels of each band, so that bulk logic stays out of them. Memories
+stand flush with the core edges, so no short row is left between a
+memory and the edge, and every row is at least 14 um long and takes
+taps.
+
+4.3 Pins
+--------
+
+The pins are placed by edge, each group in the gap that the memories
+leave, as listed in the following table.
+
+=====================================  =======  =====  ====================
+Pins                                   Edge     Layer  Span
+=====================================  =======  =====  ====================
+``smp_*``                              west     M4     y 88.1 to 152.3
+``dec_*``                              east     M4     y 94.3 to 146.3
+``apb_*``, ``irq``, clocks, resets,    south    M3     x 220.8 to 266.7
+test and scan pins
+=====================================  =======  =====  ====================
+
+The south pins use M3, which carries no supply straps. The spans follow
+the memories' plan, 3 um inside each gap.
+
+4.4 Port registers
+------------------
+
+Before global placement the registers on the synchronous ports
+(``smp_*``, ``dec_*``, ``apb_*``, ``irq``), found on the port's net
+through at most one buffer or inverter, are placed on the free sites
+nearest their pins and held there. After global placement they are
+released to the detailed placer, which moves them little.
+
+5 Power grid
+============
+
+The grid runs from the M1 and M2 rails to an M8 and M9 mesh, with the
+block's supply pins on M9. Its layers are given in the following
+table.
+
+=======  ============  ==========  ========  =======  ======================
+Layer    Use           Width       Spacing   Pitch    Joined to
+=======  ============  ==========  ========  =======  ======================
+M1, M2   rails         0.018                 0.54     each other, M5
+M5       straps        0.12        0.072     5.4      M4 pins of memories,
+                                                      M6
+M6       straps        0.288       0.096     5.4      M7, cut pitch 0.078
+M7       straps        0.544       0.544     21.6     M8
+M8       mesh          1.6         1.6       21.6     M9, cut pitch 0.114
+M9       mesh, pins    1.6         1.6       21.6
+=======  ============  ==========  ========  =======  ======================
+
+The memories' supply pins are M4 bars across the whole macro, and the
+M5 straps that run over each memory join them. The via arrays between
+M6 and M7 and between M8 and M9 are given wider cut pitches than the
+grid generator's default, which breaks the kit's cut spacing there.
+Signals route on M2 to M7, and clocks from M4 to M7.
+
+6 Scan
+======
+
+After the floorplan every flop is replaced by its ``SDFH`` scan twin,
+of the same drive and Vt, on the same nets, with ``SE`` on ``scan_en``.
+The reset synchronizers, ``u_core_reset`` and the control unit's
+``u_control.u_apb_reset``, stay plain flops. After global placement the
+flops are stitched by location into 16 chains, as listed in the
+following table.
+
+=======  ============  ==============================================
+Chains   Clock         Flops
+=======  ============  ==============================================
+0 to 14  ``core_clk``  three columns of five regions of equal count
+15       ``pclk``      every ``pclk`` flop
+=======  ============  ==============================================
+
+Each chain runs up the west half of its region and back down the east
+half in 5 um bands, so that both ends lie toward the south edge. No
+chain ends on a synchronizer's first stage. The scan input and output
+of each chain pass through a port buffer placed at the pin, and each
+scan output moves to a net of its own. The tie that held the outputs
+low in the RTL also holds other constant pins, which keep it. The
+repair after placement builds the buffer tree of ``scan_en``.
+
+7 Flow
+======
+
+7.1 Stages
+----------
+
+The stages, their hooks and their databases are given in the
+following table. A make target reruns its stages when the content key
+of its inputs changes: the RTL, constraints and synthesis script for
+synthesis, and the flow settings and hooks for the floorplan and the
+placement.
+
+================  ================================  ===========================
+Stage             Hooks                             Database
+================  ================================  ===========================
+synthesis         ``tools/synth.tcl``               ``synth/cpmd.v``
+floorplan         ``flow/dont_use.tcl``,            ``2_1_floorplan.odb``
+                  ``flow/pins.tcl``,
+                  ``flow/scan_swap.tcl``
+memories          ``flow/macros.tcl``               ``2_2_floorplan_macro.odb``
+taps              stock                             ``2_3_floorplan_tapcell.odb``
+power grid        ``flow/pdn.tcl``                  ``2_4_floorplan_pdn.odb``
+global placement  ``flow/port_flops.tcl`` before,   ``3_3_place_gp.odb``
+                  ``flow/scan_stitch.tcl`` after
+repair            stock                             ``3_4_place_resized.odb``
+detailed          stock                             ``3_5_place_dp.odb``
+placement
+setup repair      ``flow/dont_use.tcl``             ``3_6_place_repair_timing.odb``
+clock tree        ``flow/cts.tcl`` after            ``4_1_cts.odb``
+================  ================================  ===========================
+
+The setup repair after placement is a side branch that measures the
+placed design at its best ahead of the clock tree. The clock tree
+stage starts from the detailed placement, reads the constraints again
+(2.5) and then repairs, in place of its own repair. The floorplan's
+early repair and the setup repair after placement swap Vt and sizes,
+and the stock stages set no cell bars there, so the bars are set by a
+hook before each.
+
+7.2 Settings
+------------
+
+The flow settings that differ from the stock ASAP7 platform are listed
+in the following table.
+
+=========================  ========================================
+Setting                    Value
+=========================  ========================================
+corner                     WC (SS, 0.63 V, 100 C)
+Vt                         RVT, LVT, SLVT, RVT first
+core utilization           56%, with a height of 0.79 of the width
+placement density          0.62, timing driven
+memory halo                2 um, rows cut 2 um from each memory
+routing layers             M2 to M7, clocks M4 to M7
+clock tree buffers         ``BUFx4``, ``BUFx8``, ``BUFx12`` in LVT
+hold margin                10 ps
+threads                    8 in every step
+=========================  ========================================
+
+8 Checks
+========
+
+Two checks of the project's own hold each placed layout to this
+document. The floorplan check reads the placed DEF and the flow
+settings, and the Vt check reads a netlist or a DEF. Their rules are
+listed in the following table.
+
+====================  ==================================================
+Rule                  Bound
+====================  ==================================================
+aspect                core width over height from 1.0 to 1.4
+utilization           outline from 56%, placed from 50% to 72%
+memories              16, fixed inside the core, each with a halo,
+                      upright or mirrored
+pin edges             24 um clear in front, no memory back within 30 um
+rows                  at least 14 um long
+pins                  ``smp_*`` west, ``dec_*`` east, all others south,
+                      supply pins on M9
+routing layers        signals M2 to M7
+scan chains           16, chain 15 on ``pclk`` and the others on
+                      ``core_clk``, each from its ``scan_in`` to its
+                      ``scan_out``, none ending on a first synchronizer
+                      stage, every scan flop on a chain, each scan
+                      output net holding its port and driver alone
+plain flops           the reset synchronizers only
+SLVT share            at most 35% of the cells, taps and fillers aside
+flops, clock gates    LVT or RVT
+and clock buffers
+====================  ==================================================

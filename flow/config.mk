@@ -1,0 +1,85 @@
+# ====================================================================
+# config.mk  Layout flow settings of cpmd, ASAP7
+# ====================================================================
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# --------------------------------------------------------------------
+# Design and kit
+# --------------------------------------------------------------------
+
+export DESIGN_NAME         = cpmd
+export DESIGN_NICKNAME     = cpmd
+export PLATFORM            = asap7
+export CORNER              = WC
+export ASAP7_USE_VT        = RVT LVT SLVT
+
+export SRAMS               = fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+export ADDITIONAL_LEFS     = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS     = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY     = fakeram.*
+
+# The netlist and constraints are handed in by the project Makefile.
+export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE            ?= $(RESULTS_DIR)/1_2_yosys.sdc
+export CPMD_FLOW_SDC       = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Hooks share the stage variables, and the pin script must still be
+# seen in the pin step so that it keeps the pins of the floorplan.
+export KEEP_VARS           = 1
+export SKIP_REPORT_METRICS = 1
+
+# --------------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------------
+
+export CORE_UTILIZATION      = 56
+export CORE_ASPECT_RATIO     = 0.79
+export CORE_MARGIN           = 1.08
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)dont_use.tcl
+export FOOTPRINT_TCL         = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)macros.tcl
+export PDN_TCL               = $(FLOW_DIR)pdn.tcl
+
+export MACRO_PLACE_HALO      = 2 2
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Memories by master, instance pattern, band word and order word
+export SRAM_SAMPLE           ?= fakeram_256x128 *sample* half slot
+export SRAM_STACK            ?= fakeram7_64x256 *engine* engine stack
+export SRAM_BOUNDARY         ?= fakeram7_64x256 *boundary* {} slot
+export SRAM_APRIORI          ?= fakeram7_128x64 *apriori* half slot
+
+# Scan swap, and the chains stitched after placement
+export SCAN_ENABLE_PORT      = scan_en
+export SCAN_EXCLUDE          ?= u_core_reset.* u_control.u_apb_reset.*
+export SCAN_CHAINS           = 16
+export SCAN_APB_CHAIN        = 15
+
+# --------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)port_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
+export TNS_END_PERCENT       = 100
+
+# --------------------------------------------------------------------
+# Clock tree
+# --------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)cts.tcl
+export HOLD_SLACK_MARGIN      = 10
