@@ -64,7 +64,9 @@ Name              Kind                                        Value
 ------------------
 
 Setup uncertainty is 22 ps and hold uncertainty 8 ps in both modes.
-On-chip variation is 5% early and late on cells and nets. Setup is
+On-chip variation is 5% early and late on cells and nets. The SRAM
+macros have one typical timing view, which is used at every corner, so
+they take 10% early and late. Setup is
 signed off at SS with maximum RC and hold at FF with minimum RC, in
 every mode. Power is taken at TT on the sustained workload.
 
@@ -541,9 +543,11 @@ register tree with an early offset that covers their input hold.
 The outline is a rectangle with a width-to-height ratio from 1.0 to
 1.4, sized at 56% utilization (standard cells and macros over the core
 area) from the trial netlist and fixed at RTL freeze. The macros take
-19,204 um2 (six of 1,404, six of 1,556 and four of 361). With about
-13,000 um2 of logic before hold repair the core is about
-(19,204 + 13,000) / 0.56 = 57,500 um2, for example 270 by 213 um.
+19,204 um2 (six of 1,404, six of 1,556 and four of 361). The plan put
+about 13,000 um2 of logic beside them. The trial netlist has about
+21,000 um2 of cells with scan, so the core is
+(19,204 + 21,100) / 0.56 = 72,000 um2, which the flow lays out as
+301.9 by 238.4 um (ratio 1.27).
 
 7.2 Placement
 -------------
@@ -579,8 +583,8 @@ registers are placed at the east edge.
 =========================
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1
-and M2 rails, M5 and M6 straps, M7 connecting pieces, and an M8 and M9
-mesh with the block's supply pins on M9. The memories connect through
+and M2 rails, M5 and M6 straps, M7 straps (0.544 um wide at a 21.6 um
+pitch), and an M8 and M9 mesh with the block's supply pins on M9. The memories connect through
 the M5 straps over them. Static IR drop is at most 3% of the supply on
 each rail, with 2 mW for each memory (an estimate). SLVT cells are at
 most 35% of all cells. Flops and clock buffers use LVT or RVT.
@@ -603,9 +607,34 @@ most 7,680).
 10 Size
 =======
 
-The estimate is about 80,000 placed cells. Each engine has about
-30,000 (front end 6,000, branch metrics 2 x 4,000, recursion arrays
-2 x 4,500, reduction 6,000, stack and control 1,000), and the rest of
-the block about 20,000, hold buffers included. The first synthesis
-counts the real figure by unit, and the planned size is corrected from
-it.
+The plan estimated about 80,000 placed cells. The first synthesis of
+the full RTL counted 126,737 cells flat, and a build with the units
+kept apart gives the split in the following table (135,497 cells in
+all). The planned size is corrected from these figures to about
+155,000 synthesized and 166,000 placed cells.
+
+=================================  ============  =========
+Unit                               Cells         Planned
+=================================  ============  =========
+engine, each                       54,200        30,000
+of which branch metrics (two)      18,000        8,000
+of which recursion arrays (two)    11,200        9,000
+of which reduction                 9,400         6,000
+of which stack and control         8,700         1,000
+of which front end                 4,900         6,000
+of which metric normalization      2,000
+re-estimator                       10,700
+exchange unit                      5,400
+boundary store                     3,800
+sample store                       2,700
+control                            1,600
+a-priori store                     1,000
+scheduler                          900
+sample writer                      800
+rest of the block, in all          26,900        20,000
+=================================  ============  =========
+
+The engines carry wide side bands (the forward metric and both
+derotated samples travel beside the branch metrics and the reduction),
+and ASAP7 cells are small, so the count is about twice the plan while
+the area is about 1.6 times the plan's logic.

@@ -48,3 +48,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# --------------------------------------------------------------------
+# Ports
+# --------------------------------------------------------------------
+
+# Every input is driven by a BUFx4 and every output loaded with 10 fF,
+# as the constraints set them.
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports, 30% of the clock that their chain runs on.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.2223]
+output_ns = [0.0, 0.2223]
+
+# --------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "presetn"]
+modes  = ["func"]
+reason = "both resets enter two-stage synchronizers in their own domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "presetn"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode"
