@@ -53,12 +53,28 @@ reason = "scan flops are swapped after the floorplan and stitched after global p
 # Ports
 # --------------------------------------------------------------------
 
-# Every input is driven by a BUFx4 and every output loaded with 10 fF,
-# as the constraints set them.
+# The clock ports are driven by a BUFx8, every other input by a BUFx4,
+# and every output is loaded with 10 fF, as the constraints set them.
+[[timing.port]]
+name   = "core_clk"
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "pclk"
+driver = "BUFx8_ASAP7_75t_R"
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Shift mode keeps the functional budgets at 10 ns, the tightest being
+# the sample port's.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.296]
+output_ns = [0.0, 0.296]
 
 # Scan ports, 30% of the clock that their chain runs on.
 [[timing.port]]
