@@ -1,0 +1,399 @@
+.. ====================================================================
+.. verification.rst  Test plan and results of the cpmd testbench
+.. ====================================================================
+
+==============================
+Tomelloso-CPMD verification
+==============================
+
+1 Testbench
+===========
+
+The block is verified at its ports by one self-checking testbench,
+``cpmd_tb``, which holds the design once as ``dut``. A sample source
+feeds frames, a model of the LDPC decoder answers on the link side, an
+APB driver programs and reads the control port, and a scoreboard
+compares every beat on ``dec_tx`` with the bit-exact reference model.
+The scoreboard keeps one ``cpmd_frame_model`` object for every frame in
+flight, created when the frame's last sample word is taken and dropped
+when the frame ends. The package ``cpmd_tb_pkg`` holds the frame and
+reply records, the decoder's reply arithmetic and the bench's own random
+generator, which makes every run repeat exactly in any simulator.
+
+Section numbers in this document refer to the Tomelloso-CPMD interface
+(I) and to the Tomelloso-CPMD block specification (S).
+
+1.1 Clocks, resets and sampling
+-------------------------------
+
+``core_clk`` takes its period from ``+period_ns``, split into whole
+picoseconds (370 ps high and 371 ps low at 0.741 ns). ``pclk`` runs at
+10 ns and starts 3.217 ns into the run, so its edges slide against
+``core_clk``. Every run starts with both resets asserted for at least six
+``pclk`` cycles and releases ``presetn`` before ``core_rst_n``. No
+output is judged before the reset has acted, because a netlist starts
+from an unknown or random state.
+
+Inputs are driven and outputs are read at the falling edge of their own
+clock. Whatever the bench drives in the low phase is taken by the
+design at the next rising edge, so no simulator can order the bench
+against the design's flops in two ways. The decoder model reacts at
+least one cycle after the beat or pulse that causes it, as a registered
+peer would.
+
+1.2 Sample source
+-----------------
+
+Each frame holds 2,048 words made by ``cpmd_wavegen`` from random
+codeword bits, with a noise deviation of 10 LSB at the matched-filter
+output. Frames go to channels 0 to 3 in turn and follow each other
+without a gap unless a run asks for random idle cycles. ``smp_chan`` and
+``smp_desc`` carry the frame's values with ``smp_first`` and random
+values on every other word, and all sample inputs carry random values
+while ``smp_valid`` is low. A word is held until it is taken. Directed
+runs cut frames at a chosen word, send words outside a frame, clear the
+descriptor's amplitude and set its reserved bit.
+
+1.3 Decoder model
+-----------------
+
+The decoder model keeps the rules of I 3 and is set per run by the
+values in the following table.
+
+======================  =======  =============================================
+Setting                 Default  Meaning
+======================  =======  =============================================
+entries (N)             16       credits announced on ``dec_tx_credit`` once
+                                 the link is up, one pulse a cycle, starting
+                                 4 cycles after it sees the link up
+free chance             100%     chance a cycle that one held entry is freed
+                                 and pulsed back
+withhold chance         0%       chance a cycle, in mid-pass, of returning no
+                                 credit for 10 to 80 cycles
+receive credit delay    0        extra cycles, drawn from 0 to this value,
+                                 before a ``dec_rx_credit`` pulse can be used
+reply turnaround        0        cycles after a pass's last beat before its
+                                 answer starts, drawn from a range
+final stop delay        0        cycles after a final pass before its stop
+early stop              off      stop when the hard decisions of the received
+                                 LLRs equal the codeword
+======================  =======  =============================================
+
+A reply sends all 256 a-priori words in a random order, each as its
+even beat followed by its odd beat, and starts a word only while it
+holds two receive credits. A run can put idle cycles between the two
+beats of a word and, with both slots waiting, interleave the two replies
+word by word. Reply LLR ``i`` is
+``sat8(rnd(3 * (L_i + 24 * (2 * c_i - 1)), 2))``, three quarters of the
+received LLR ``L_i`` pushed toward the codeword bit ``c_i``, so that the
+iterations move. A positive LLR decides a 1.
+
+Directed runs replace single answers by the actions listed in the
+following table.
+
+==================  ==========================================================
+Action              Decoder behaviour
+==================  ==========================================================
+stop                a stop report in place of the reply
+race                the stop report in the same cycle as the first reply beat
+late stop           a stop report two cycles after the first reply beat
+orphan              in mid-reply, an odd beat with random LLRs and the address
+                    of a word already written, not preceded by its even beat
+stale               at beat 200 of a pass, a stop report and a reply beat for
+                    that slot
+double stop         a stop report in place of the reply, and a second one in
+                    the next cycle
+broken pair         in mid-reply, the even beat of the next word between the
+                    two beats of a word, so that both pairs are dropped and
+                    sent again at the end
+hold                the stop report of a final pass held for a set time
+==================  ==========================================================
+
+1.4 Checks in every run
+-----------------------
+
+The bench judges every reply beat and stop report as I 3.4 and I 5
+decide it at the cycle it drives them, and counts the expected drops.
+An even beat waits for its odd beat across idle cycles, and any other
+beat in between drops both.
+The checks in the following table run in every run, all the time.
+
+==================  ==========================================================
+Check               Rule
+==================  ==========================================================
+beat data           the four LLRs of a beat at address ``a`` equal
+                    ``tx[4a]`` to ``tx[4a+3]`` of ``run_pass``, which is given
+                    the reply that the decoder model sent for the previous
+                    pass, and every address comes once in each pass
+beat tags           ``dec_tx_chan`` is the frame's channel, ``dec_tx_frame``
+                    the count of complete frames since the core reset modulo
+                    16 (0 for the first), ``dec_tx_first`` high on every beat
+                    of a first pass, ``dec_tx_last`` the same on every beat
+                    of a pass
+final pass          ``dec_tx_last`` agrees with a limit that the frame may
+                    have latched at its first pass (1.5)
+slot order          a frame's first beat names a waiting frame, which is the
+                    oldest or, while the other slot is free, the second
+                    oldest
+slot reuse          no beat on a slot between its last beat and its answer,
+                    and none on a slot that waits for its final stop
+transmit credits    beats since the link came up never exceed the credits
+                    pulsed in earlier cycles
+receive credits     ``dec_rx_credit`` pulses less reply beats never exceed 8,
+                    and equal 8 once the run is drained
+link                no ``dec_tx_valid`` more than 2 cycles after the link
+                    goes down, ``dec_link_up`` never falls while the core is
+                    out of reset
+sample writer       ``smp_ready`` high while a frame is open, except for
+                    single cycles after a cycle in which the last word could
+                    have been taken while no other sample slot is free
+                    (I 2), low between frames while three complete frames
+                    are held, and no frame opens with all three held
+clock edges         core outputs change only at a ``core_clk`` rising edge,
+                    APB outputs and ``irq`` only at a ``pclk`` rising edge
+unknown values      ``smp_ready``, ``dec_tx_valid``, ``dec_rx_credit``,
+                    ``dec_link_up``, ``apb_pready`` and ``irq`` never unknown
+                    once the reset has acted, beat fields never unknown with
+                    ``dec_tx_valid``, read data never unknown with
+                    ``apb_pready``
+resets              the four core handshake outputs low from the third
+                    ``core_clk`` edge of a core reset, ``apb_pready`` and
+                    ``irq`` low from the third ``pclk`` edge of an APB reset
+APB transfers       ``apb_pslverr`` high exactly for unmapped addresses, no
+                    wait state except on a ``CONFIG`` write and on the first
+                    transfer after an APB reset, and at least two on a
+                    ``CONFIG`` write that starts more than three ``pclk``
+                    cycles after a core reset (I 4.3)
+counters            each counter read at a drained point equals the bench's
+                    count since the last core reset, and one read in
+                    traffic lies between the count 600 cycles before the
+                    read and the count at its end
+interrupt           ``IRQ_STATUS`` equals the events since the last clear,
+                    and ``irq`` is high exactly when an enabled bit is set
+watchdog            a cycle limit for each run, and 30,000 cycles without
+                    progress while frames are in flight
+==================  ==========================================================
+
+Three edges follow from S 2.2: two synchronizer stages, then the port
+flops cleared in the first cycle of reset. The two wait states of a
+``CONFIG`` write follow from its acknowledge crossing two
+synchronizers. A write in a core reset completes at once, and the APB
+side sees that reset about two ``pclk`` cycles late, so the bench
+spares writes within three cycles of it.
+
+1.5 Latched limit
+-----------------
+
+The bench sees a new configuration reach the core only through
+``apb_pready``. Every limit that may have been in force at a first pass
+therefore stays a candidate from the start of a ``CONFIG`` write, or
+from the end of an APB reset, until 700 cycles after the acknowledge,
+which covers the 608 cycles from a pass's start to its beats. A frame's
+``dec_tx_last`` narrows its candidates pass by pass and must never
+leave it without one. Where a run needs a definite answer it waits for
+the window to close and then requires that the next frame to start runs
+exactly the new limit, clamped to 1 to 12.
+
+1.6 Running
+-----------
+
+The bench is built by Verilator with ``--binary --timing`` from the
+design files followed by the model, the waveform generator,
+``cpmd_tb_pkg`` and ``cpmd_tb``, and runs once for each ``+test=NAME``
+from the project root. ``+seed=N`` changes every random draw (default
+1) and ``+period_ns`` sets ``core_clk``. A run prints ``BENCH PASS`` as
+its last line, or ``BENCH ERROR`` lines with the cycle, the port, the
+expected and the seen values, then ``BENCH FAIL``, and stops with a
+fatal error. The module sets its own time unit (1 ns, precision 1 ps),
+so the picosecond clock halves do not depend on a simulator's default
+time scale.
+
+2 Runs
+======
+
+The twelve runs are listed in the following table. Every run also
+carries the checks of 1.4, and ends by draining the block (no new
+frames, every open frame stopped at its next answer) and checking every
+counter and ``IRQ_STATUS`` exactly.
+
+=============  =============================================  ==========================================  ===========
+Run            Drives                                         Checks                                      Requirement
+=============  =============================================  ==========================================  ===========
+workload       frames back to back on four channels, limit    ``FIGURE pass_cycles``, the longest         S 5.3, S 5.4,
+               12, no early stop, answers at once             interval between the last beats of two      S 9
+                                                              passes after the fourth pass, and
+                                                              ``FIGURE codeword_cycles``, the mean
+                                                              interval between final stop reports 3
+                                                              to 7, both up to the seventh codeword
+early_stop     stale stops and a stray beat before any        stops and reply beats judged as the         I 3.4, I 5
+               frame, limit 4: stop after pass 1, broken      answer rules say, 6 stops and 6 beats
+               pair, stop after pass 2, race, late stop,      dropped by plan, frame 2 runs 4 passes,
+               orphan, stale stop and beat in mid-pass,       ``STOPS_DROPPED``, ``BEATS_DROPPED``,
+               double stop, then limit 1, then limit 6        ``FRAMES_DONE``, interrupt bits and their
+               with early stop on hard decisions              clear
+backpressure   limit 3, 60% free chance, 4% withhold          data and tags beat for beat, credit         I 2, I 3.2,
+               chance, receive credits delayed up to 12       counts, ``smp_ready`` around the pauses     I 3.4
+               cycles, 20% idle sample cycles, a 3-cycle
+               pause before the last word of frames 2 to
+               7, turnaround 0 to 150, 15% idle cycles
+               inside reply pairs, interleaved replies
+min_credit     N = 1, limit 2                                 data, one beat a credit                     I 3.2
+cut_frame      cuts at words 1,000, 2,047 and 1, 5 and 3      ``FRAMES_CUT`` 3, ``WORDS_DROPPED`` 8,      I 2
+               words outside a frame, zero amplitude, set     ``IRQ_STATUS.CUT`` and ``irq``, the next
+               reserved bit, 10% idle cycles, limit 2         frames decode
+apb_config     reset values, unmapped reads and writes,       read values, ``apb_pslverr``, running       I 3.5, I 4
+               ``paddr[1:0]``, writes to read-only            frames keep their limit, the next takes
+               registers, ``IRQ_ENABLE``, limit changes       the new one, 0 runs as 1 and 15 as 12,
+               4, 2, 6, then 2 below a running count, 0,      live counter and ``STATUS`` reads
+               15 and 3, in mid-frame
+core_reset     core reset at a random phase in mid-pass and   outputs low by the third edge, APB          S 2.2, I 4.3,
+               again in mid-reply, a sample word and a        registers kept, counters 0 after the        I 5
+               ``CONFIG`` write in the first cycle after      release, tags restart at 0, the written
+               each release                                   limit reaches the next frame
+apb_reset      start with ``presetn`` held 300 cycles         ``smp_ready`` and ``dec_link_up`` low       S 2.2, I 4.3,
+               after the core release, then APB resets at     while the core has no configuration,        I 5
+               a random phase in mid-frame, a transfer        ``apb_pready`` and ``irq`` low by the
+               in reset, an ID read and later a               third edge, no transfer completes in
+               ``CONFIG`` write in the first cycle after      reset, running frames keep limit 3, the
+               release                                        next frame runs 12, the write completes
+                                                              after the handover and its limit reaches
+                                                              the next frame
+link_reset     ``dec_peer_up`` low for 20 cycles at beat      ``FRAMES_ABORTED`` 6, no beat of an         I 3.3
+               200 of a pass (the other slot mid-reply),      aborted frame, the next beat a first pass
+               then at beat 100 while the other slot holds    of a waiting frame, credits restart,
+               its final stop, then at beat 300 until two     input ignored while down
+               complete frames wait, with credit pulses, a
+               stop and a reply beat while down
+slow_decoder   replies 650 to 1,400 cycles after the last     slots wait for their answers, data exact    I 3.4
+               beat, final stops up to 800, 10% idle
+               cycles inside reply pairs, interleaved
+               replies, limit 3
+slot_reuse     final stop of frame 0 held 6,000 cycles,       no beat on the held slot, at least two      I 3.4
+               a reply beat for that slot meanwhile, limit 2  other frames end first, one beat dropped
+shift          ``test_mode`` and ``scan_en`` high with both   no handshake output unknown during shift,   S 2, S 2.3
+               clocks at 10 ns and the resets asserted for    frames decode after the return to
+               40 cycles, then func and a reset               ``func``
+=============  =============================================  ==========================================  ===========
+
+3 Results
+=========
+
+The figures and times below were measured with the RTL, the reference
+model and the waveform generator as they stood when this document was
+written, with seed 1 unless stated. Every run gave the same result in
+Verilator and in the four-state event-driven simulator, where the
+unknown-value checks are live, and in the sign-off's own bench check.
+
+3.1 Figures
+-----------
+
+The workload run printed the figures in the following table.
+
+===================  ========  =====  ======
+Figure               Measured  Bound  Result
+===================  ========  =====  ======
+``pass_cycles``      608       608    met
+``codeword_cycles``  7,296     7,680  met
+===================  ========  =====  ======
+
+Every steady-state interval was the same, so the longest pass and the
+pass period are equal. The other measurements are listed in the
+following table.
+
+==============================================  ====================
+Measurement                                     Value
+==============================================  ====================
+core outputs low after core reset asserts       3 ``core_clk`` edges
+``apb_pready`` and ``irq`` low after APB reset  3 ``pclk`` edges
+``CONFIG`` write in traffic                     4 wait states
+``CONFIG`` write first after a core reset       0 wait states
+``CONFIG`` write first after APB reset          15 wait states
+ID read first after APB reset                   8 wait states
+longest pass interval, slow decoder             2,232 cycles
+==============================================  ====================
+
+3.2 Runs
+--------
+
+The results of the twelve runs in Verilator are given in the following
+table. They take about 9 s together, against the 40 s allowed. Seeds 2
+and 3 gave the same results.
+
+=============  ======  ======  ========  =======  ======
+Run            Result  Frames  Passes    Beats    Time
+=============  ======  ======  ========  =======  ======
+workload       pass    10      99        50,688   1.9 s
+early_stop     pass    12      37        18,991   1.0 s
+backpressure   pass    8       20        10,240   0.8 s
+min_credit     pass    5       7         3,584    0.3 s
+cut_frame      pass    5       10        5,120    0.5 s
+apb_config     pass    11      43        22,016   1.1 s
+core_reset     pass    7       20        10,392   0.6 s
+apb_reset      pass    8       38        19,456   0.8 s
+link_reset     pass    8       29        15,448   0.7 s
+slow_decoder   pass    6       15        7,680    0.6 s
+slot_reuse     pass    6       11        5,632    0.4 s
+shift          pass    4       6         3,072    0.4 s
+=============  ======  ======  ========  =======  ======
+
+3.3 Findings
+------------
+
+No check fails. Two behaviours that the bench flagged against the first
+issue of the interface are now specified there, and are checked as
+specified. With 2,047 words of a frame taken, no other sample slot free
+and ``smp_valid`` low, ``smp_ready`` falls in every other cycle until
+the last word is taken (I 2). A ``CONFIG`` write issued in the first
+``pclk`` cycle after a core reset completes without a wait state, and
+the core takes the value when it asks for its configuration (I 4.3).
+
+3.4 Coverage
+------------
+
+The sign-off's coverage check over the twelve runs is given in the
+following table.
+
+=========  ========  ===========  =======
+Measure    Covered   Share        Bar
+=========  ========  ===========  =======
+lines      1,538     99.1%        90%
+branches   601       98.2%        90%
+=========  ========  ===========  =======
+
+Of the 612 branch arms, the 11 not reached are four saturation arms in
+the front end and the re-estimator, two waits of the re-estimator for
+the boundary memory, two default case arms, one wait of the APB side
+for a configuration acknowledge, the scheduler's choice when both slots
+are ready in one cycle, and the scheduler's clamp of a limit above 12.
+
+4 Limits and open points
+========================
+
+The following points are not covered or were decided by the bench.
+
+- The unknown-value checks are live only in a four-state simulator.
+  Verilator is two-state and passes them trivially.
+- On a netlist with stitched scan chains, the port flops shift chain
+  data while ``scan_en`` is high, and the specification gives the
+  outputs no value in shift mode. The shift run therefore checks only
+  that no handshake output is unknown during shift, and that frames
+  decode after the return to ``func``. The chains themselves are
+  checked by the scan shift simulation of the netlist checks.
+- Counter saturation at 65,535, an ``IRQ_STATUS`` clear in the same
+  cycle as an event, and a ``CONFIG`` write during a running handover
+  other than the ones after a reset are not reached.
+- The rule that the slot that did not run last goes first (I 3.5) is
+  checked only through the workload figures. No run makes both slots
+  ready in one cycle, not even the long link drop that leaves two
+  complete frames waiting for the two free slots.
+- The documents leave the following open, and the bench takes the
+  reading given. The first complete frame after a core reset has tag 0
+  (I 2 reads either way). "Outputs fall at the first ``core_clk`` edge"
+  in S 2.2 is taken as the first edge of the synchronized reset, three
+  edges after the port falls. A write to a read-only register completes
+  without ``apb_pslverr`` and changes nothing. The decoder announces its
+  entries 4 cycles after it sees the link up, because the documents give
+  no latency from ``dec_peer_up`` to the detector's view of the link.
+  The lag of "about two ``pclk`` cycles" in I 4.3 is taken as at most
+  three. Only bits 3:0 of ``CONFIG`` and 4:0 of ``IRQ_ENABLE`` are
+  written.
