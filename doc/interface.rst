@@ -98,7 +98,8 @@ was, and can be low for single cycles while that frame is open.
 - A word with ``smp_first`` low while no frame is open is taken and
   discarded, and ``WORDS_DROPPED`` counts it.
 - A frame becomes ready for decoding when its 2,048th word is written.
-  Its tag is the count of complete frames modulo 16.
+  Its tag is the count of complete frames modulo 16, which a core reset
+  clears, so the first complete frame after it has tag 0.
 
 3 Decoder links
 ===============
@@ -139,7 +140,8 @@ and has its configuration. The link is up while ``dec_link_up`` and
 credits and drop what they have queued, and the detector ignores
 ``dec_tx_credit``, ``dec_rx_valid`` and ``dec_stop_valid``.
 ``dec_peer_up`` is captured in a flop at the east edge, so once low it
-must stay low for at least two cycles.
+must stay low for at least two cycles. The detector sees the link up
+from the second cycle after ``dec_peer_up`` rises.
 
 When the link goes down the detector aborts every frame in a decoding
 slot. The running pass is stopped, the engines, the exchange stages and
@@ -199,7 +201,8 @@ bits wide at word addresses; ``apb_paddr[1:0]`` is ignored. A transfer
 completes without wait states, except a write to ``CONFIG``, which
 holds ``apb_pready`` low until the core has acknowledged the new
 configuration. An address that is not in the table below completes with
-``apb_pslverr`` high, reads 0 and writes nothing.
+``apb_pslverr`` high, reads 0 and writes nothing. A write to a
+read-only register completes without an error and changes nothing.
 
 4.2 Register map
 ----------------

@@ -115,7 +115,9 @@ Event                           Behaviour
 ==============================  ==========================================
 core reset asserted             ``smp_ready``, ``dec_tx_valid``,
                                 ``dec_rx_credit`` and ``dec_link_up`` fall
-                                at the first ``core_clk`` edge. Frames in
+                                at the third ``core_clk`` edge after the
+                                port falls (two synchronizer stages, then
+                                the output flops). Frames in
                                 the sample slots and decoding slots are
                                 discarded. The APB side keeps its
                                 registers, and its status view stops
@@ -126,7 +128,8 @@ core reset released             The core requests the whole configuration
                                 Credits restart as for a link that comes
                                 up (3.3).
 APB reset asserted              ``apb_pready`` and ``irq`` fall at the
-                                first ``pclk`` edge, and no transfer is
+                                third ``pclk`` edge after the port falls,
+                                and no transfer is
                                 accepted. The core keeps decoding with the
                                 configuration that it holds.
 APB reset released              The control unit hands its whole reset
