@@ -65,25 +65,27 @@ module cpmd_branch_metric
   end
 
   logic signed [9:0] rounded_1 [4];
-  logic signed [9:0] offset_1  [4];
+  logic signed [9:0] offset_1  [1:3];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       rounded_1[c] <= product[c][17:8];
     end
-    offset_1[0] <= 10'sd128;
     offset_1[1] <= 10'sd128 + 10'($signed(in_la_lo));
     offset_1[2] <= 10'sd128 + 10'($signed(in_la_hi));
     offset_1[3] <= 10'sd128 + 10'($signed(in_la_hi)) + 10'($signed(in_la_lo));
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: saturation and symbol hypotheses
+  // Stage 2: saturation and projections of S0 and S1
   // ------------------------------------------------------------------
 
-  // Hypothesis u is Y = S0 + (2u - 3) S1, kept by component (0 for i,
-  // 1 for q) with 3Y beside it. The projections need 64, 59, 45 and 24
-  // times Y, which are 64Y, 64Y - 4Y - Y, 16(3Y) - 3Y and 8(3Y).
+  // The projection of hypothesis u is D0(s) + (2u - 3) D1(s), with
+  // D(s) = CS16[s] i + SN16[s] q, so the two scaled pairs are projected
+  // here apart and combined in stage 3. D1 is also kept at three times
+  // its value, so that stage 3 adds three rows for every hypothesis.
+  // States 0 and 4 need 64 i and 64 q, which stage 3 takes from the
+  // registered pairs by wiring, to avoid flops with constant inputs.
 
   function automatic logic signed [7:0] sat8(input logic signed [9:0] value);
     if (value > 10'sd127) begin
@@ -95,125 +97,144 @@ module cpmd_branch_metric
     end
   endfunction
 
-  logic signed [7:0]  scaled [4];
-  logic signed [10:0] hyp    [2][4];
-  logic signed [12:0] triple [2][4];
+  // CS16[s] i + SN16[s] q for s = 1, 2, 3, 5, 6, 7
+  function automatic logic signed [14:0] rotate(input int s,
+                                                input logic signed [7:0] i_in,
+                                                input logic signed [7:0] q_in);
+    logic signed [14:0] i;
+    logic signed [14:0] q;
+    i = 15'(i_in);
+    q = 15'(q_in);
+    case (s)
+      1:       rotate = (i <<< 6) - (i <<< 2) - i + (q <<< 4) + (q <<< 3);
+      2:       rotate = (i <<< 5) + (i <<< 3) + (i <<< 2) + i + (q <<< 5) + (q <<< 3) + (q <<< 2) + q;
+      3:       rotate = (i <<< 4) + (i <<< 3) + (q <<< 6) - (q <<< 2) - q;
+      5:       rotate = (q <<< 6) - (q <<< 2) - q - (i <<< 4) - (i <<< 3);
+      6:       rotate = (q <<< 5) + (q <<< 3) + (q <<< 2) + q - (i <<< 5) - (i <<< 3) - (i <<< 2) - i;
+      default: rotate = (q <<< 4) + (q <<< 3) - (i <<< 6) + (i <<< 2) + i;
+    endcase
+  endfunction
+
+  // Three times the same, with 177 = 128 + 64 - 16 + 1, 72 = 64 + 8
+  // and 135 = 128 + 8 - 1
+  function automatic logic signed [16:0] rotate3(input int s,
+                                                 input logic signed [7:0] i_in,
+                                                 input logic signed [7:0] q_in);
+    logic signed [16:0] i;
+    logic signed [16:0] q;
+    i = 17'(i_in);
+    q = 17'(q_in);
+    case (s)
+      1:       rotate3 = (i <<< 7) + (i <<< 6) - (i <<< 4) + i + (q <<< 6) + (q <<< 3);
+      2:       rotate3 = (i <<< 7) + (i <<< 3) - i + (q <<< 7) + (q <<< 3) - q;
+      3:       rotate3 = (i <<< 6) + (i <<< 3) + (q <<< 7) + (q <<< 6) - (q <<< 4) + q;
+      5:       rotate3 = (q <<< 7) + (q <<< 6) - (q <<< 4) + q - (i <<< 6) - (i <<< 3);
+      6:       rotate3 = (q <<< 7) + (q <<< 3) - q - (i <<< 7) - (i <<< 3) + i;
+      default: rotate3 = (q <<< 6) + (q <<< 3) - (i <<< 7) - (i <<< 6) + (i <<< 4) - i;
+    endcase
+  endfunction
+
+  logic signed [7:0] scaled [4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       scaled[c] = sat8(rounded_1[c]);
     end
+  end
+
+  logic signed [7:0]  pair_2     [4];
+  logic signed [9:0]  pair3_2    [2];
+  logic signed [14:0] rotated_2  [2][8];
+  logic signed [16:0] rotated3_2 [8];
+  logic signed [9:0]  offset_2   [1:3];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      pair_2[c] <= scaled[c];
+    end
     for (int c = 0; c < 2; c++) begin
-      for (int u = 0; u < 4; u++) begin
-        case (u)
-          0:       hyp[c][u] = 11'(scaled[c]) - 11'(scaled[c+2]) - (11'(scaled[c+2]) <<< 1);
-          1:       hyp[c][u] = 11'(scaled[c]) - 11'(scaled[c+2]);
-          2:       hyp[c][u] = 11'(scaled[c]) + 11'(scaled[c+2]);
-          default: hyp[c][u] = 11'(scaled[c]) + 11'(scaled[c+2]) + (11'(scaled[c+2]) <<< 1);
-        endcase
-        case (u)
-          0:       triple[c][u] = 13'(scaled[c]) + (13'(scaled[c]) <<< 1)
-                                - 13'(scaled[c+2]) - (13'(scaled[c+2]) <<< 3);
-          1:       triple[c][u] = 13'(scaled[c]) + (13'(scaled[c]) <<< 1)
-                                - 13'(scaled[c+2]) - (13'(scaled[c+2]) <<< 1);
-          2:       triple[c][u] = 13'(scaled[c]) + (13'(scaled[c]) <<< 1)
-                                + 13'(scaled[c+2]) + (13'(scaled[c+2]) <<< 1);
-          default: triple[c][u] = 13'(scaled[c]) + (13'(scaled[c]) <<< 1)
-                                + 13'(scaled[c+2]) + (13'(scaled[c+2]) <<< 3);
-        endcase
+      pair3_2[c] <= 10'(scaled[c+2]) + (10'(scaled[c+2]) <<< 1);
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (s % 4 != 0) begin
+        rotated_2[0][s] <= rotate(s, scaled[0], scaled[1]);
+        rotated_2[1][s] <= rotate(s, scaled[2], scaled[3]);
+        rotated3_2[s]   <= rotate3(s, scaled[2], scaled[3]);
       end
     end
+    offset_2 <= offset_1;
   end
 
   // ------------------------------------------------------------------
-  // Hypothesis register
+  // Stage 3: hypotheses, a-priori offsets and clamping
   // ------------------------------------------------------------------
 
-  // The hypotheses are registered when the package gives the branch
-  // metrics three cycles. At two cycles the last stage follows them
-  // directly, which does not meet the clock at the slow corner.
-
-  logic signed [10:0] hyp_2    [2][4];
-  logic signed [12:0] triple_2 [2][4];
-  logic signed [9:0]  offset_2 [4];
-
-  if (LAT_BRANCH > 2) begin : g_hypothesis_stage
-    always_ff @(posedge clk) begin
-      hyp_2    <= hyp;
-      triple_2 <= triple;
-      offset_2 <= offset_1;
-    end
-  end else begin : g_hypothesis_direct
-    assign hyp_2    = hyp;
-    assign triple_2 = triple;
-    assign offset_2 = offset_1;
-  end
-
-  // ------------------------------------------------------------------
-  // Last stage: projections, a-priori offsets and clamping
-  // ------------------------------------------------------------------
-
-  // D(s) = CS16[s] Y.i + SN16[s] Y.q for s = 0 to 7, and D(s+8) = -D(s).
   // The offset and the rounding half enter as 64 (128 + T) + 32, so
-  // that one sum of at most five rows gives 128 + T + rnd(D, 6) in
-  // bits 18 to 6.
+  // that one sum of three rows gives 128 + T + rnd(D, 6) in bits 17
+  // to 6. D(s+8) = -D(s) gives the other half of the states. T(0) is
+  // zero, so hypothesis 0 takes a constant offset.
 
-  function automatic logic signed [18:0] projection(input int s,
-                                                    input logic signed [10:0] yi,
-                                                    input logic signed [10:0] yq,
-                                                    input logic signed [12:0] ti,
-                                                    input logic signed [12:0] tq);
-    logic signed [18:0] i;
-    logic signed [18:0] q;
-    logic signed [18:0] i3;
-    logic signed [18:0] q3;
-    i  = 19'(yi);
-    q  = 19'(yq);
-    i3 = 19'(ti);
-    q3 = 19'(tq);
-    case (s)
-      0:       projection = i <<< 6;
-      1:       projection = (i <<< 6) - (i <<< 2) - i + (q3 <<< 3);
-      2:       projection = (i3 <<< 4) - i3 + (q3 <<< 4) - q3;
-      3:       projection = (i3 <<< 3) + (q <<< 6) - (q <<< 2) - q;
-      4:       projection = q <<< 6;
-      5:       projection = (q <<< 6) - (q <<< 2) - q - (i3 <<< 3);
-      6:       projection = (q3 <<< 4) - q3 - (i3 <<< 4) + i3;
-      default: projection = (q3 <<< 3) - (i <<< 6) + (i <<< 2) + i;
-    endcase
-  endfunction
-
-  function automatic logic [7:0] clamp8(input logic signed [12:0] level);
-    if (level < 13'sd0) begin
+  function automatic logic [7:0] clamp8(input logic signed [11:0] level);
+    if (level < 12'sd0) begin
       clamp8 = 8'd0;
-    end else if (level > 13'sd255) begin
+    end else if (level > 12'sd255) begin
       clamp8 = 8'd255;
     end else begin
       clamp8 = level[7:0];
     end
   endfunction
 
-  logic signed [18:0] base       [4];
-  logic signed [18:0] metric_pos [8][4];
-  logic signed [18:0] metric_neg [8][4];
+  logic signed [17:0] base        [4];
+  logic signed [17:0] projection  [2][8];
+  logic signed [17:0] projection3 [8];
+  logic signed [17:0] sum_pos [8][4];
+  logic signed [17:0] sum_neg [8][4];
 
   always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      base[u] = {{3{offset_2[u][9]}}, offset_2[u], 6'd32};
+    base[0] = 18'sd8224;
+    for (int u = 1; u < 4; u++) begin
+      base[u] = {{2{offset_2[u][9]}}, offset_2[u], 6'd32};
     end
+
+    // D0, D1 and 3 D1 by state
     for (int s = 0; s < 8; s++) begin
-      for (int u = 0; u < 4; u++) begin
-        metric_pos[s][u] = base[u] + projection(s, hyp_2[0][u], hyp_2[1][u], triple_2[0][u], triple_2[1][u]);
-        metric_neg[s][u] = base[u] - projection(s, hyp_2[0][u], hyp_2[1][u], triple_2[0][u], triple_2[1][u]);
-      end
+      case (s)
+        0: begin
+          projection[0][s] = {{4{pair_2[0][7]}}, pair_2[0], 6'd0};
+          projection[1][s] = {{4{pair_2[2][7]}}, pair_2[2], 6'd0};
+          projection3[s]   = {{2{pair3_2[0][9]}}, pair3_2[0], 6'd0};
+        end
+        4: begin
+          projection[0][s] = {{4{pair_2[1][7]}}, pair_2[1], 6'd0};
+          projection[1][s] = {{4{pair_2[3][7]}}, pair_2[3], 6'd0};
+          projection3[s]   = {{2{pair3_2[1][9]}}, pair3_2[1], 6'd0};
+        end
+        default: begin
+          projection[0][s] = 18'(rotated_2[0][s]);
+          projection[1][s] = 18'(rotated_2[1][s]);
+          projection3[s]   = 18'(rotated3_2[s]);
+        end
+      endcase
+    end
+
+    // Each sum is written whole, so that it gets one carry network
+    for (int s = 0; s < 8; s++) begin
+      sum_pos[s][0] = base[0] + projection[0][s] - projection3[s];
+      sum_pos[s][1] = base[1] + projection[0][s] - projection[1][s];
+      sum_pos[s][2] = base[2] + projection[0][s] + projection[1][s];
+      sum_pos[s][3] = base[3] + projection[0][s] + projection3[s];
+      sum_neg[s][0] = base[0] - projection[0][s] + projection3[s];
+      sum_neg[s][1] = base[1] - projection[0][s] + projection[1][s];
+      sum_neg[s][2] = base[2] - projection[0][s] - projection[1][s];
+      sum_neg[s][3] = base[3] - projection[0][s] - projection3[s];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       for (int u = 0; u < 4; u++) begin
-        out_gamma[8*(4*s+u) +: 8]     <= clamp8(metric_pos[s][u][18:6]);
-        out_gamma[8*(4*(s+8)+u) +: 8] <= clamp8(metric_neg[s][u][18:6]);
+        out_gamma[8*(4*s+u) +: 8]     <= clamp8(sum_pos[s][u][17:6]);
+        out_gamma[8*(4*(s+8)+u) +: 8] <= clamp8(sum_neg[s][u][17:6]);
       end
     end
   end

@@ -34,6 +34,7 @@ module cpmd_reest_update
 
   typedef enum logic [2:0] {
     UPD_IDLE,
+    UPD_GATHER,
     UPD_SUM,
     UPD_SCALE,
     UPD_READ,
@@ -63,8 +64,11 @@ module cpmd_reest_update
       case (state)
         UPD_IDLE: begin
           if (start) begin
-            state <= UPD_SUM;
+            state <= UPD_GATHER;
           end
+        end
+        UPD_GATHER: begin
+          state <= UPD_SUM;
         end
         UPD_SUM: begin
           state <= UPD_SCALE;
@@ -100,7 +104,7 @@ module cpmd_reest_update
               state <= UPD_IDLE;
               done  <= 1'b1;
             end else begin
-              state <= UPD_SUM;
+              state <= UPD_GATHER;
             end
           end
         end
@@ -124,6 +128,41 @@ module cpmd_reest_update
   assign bnd_addr  = BND_EST_BASE + 6'(word);
 
   // ------------------------------------------------------------------
+  // Windows of the word and their neighbours
+  // ------------------------------------------------------------------
+
+  // Entry k holds window 8 word + k - 1, the ends repeating windows 0
+  // and 31. The window arrays are selected and registered in a cycle of
+  // their own, because the select by word spreads over all 32 windows
+  // and leaves no time for the sums behind it.
+
+  localparam int GATHERED = PER_WORD + 2;
+
+  function automatic logic [4:0] near_window(input logic [1:0] word_index, input int k);
+    if (k == 0 && word_index == 2'd0) begin
+      near_window = 5'd0;
+    end else if (k == GATHERED - 1 && word_index == 2'd3) begin
+      near_window = 5'd31;
+    end else begin
+      near_window = {word_index, 3'd0} + 5'(k) - 5'd1;
+    end
+  endfunction
+
+  logic signed [5:0] near_phase  [GATHERED];
+  logic signed [5:0] near_timing [GATHERED];
+  logic [7:0]        near_amp    [GATHERED];
+
+  always_ff @(posedge clk) begin
+    if (state == UPD_GATHER) begin
+      for (int k = 0; k < GATHERED; k++) begin
+        near_phase[k]  <= window_phase[near_window(word, k)];
+        near_timing[k] <= window_timing[near_window(word, k)];
+        near_amp[k]    <= window_amp[near_window(word, k)];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Neighbour sums of the word's windows
   // ------------------------------------------------------------------
 
@@ -139,24 +178,17 @@ module cpmd_reest_update
   logic [PER_WORD-1:0][FIELD-1:0] merged;
 
   for (genvar j = 0; j < PER_WORD; j++) begin : g_window
-    logic [4:0]        window;
-    logic [4:0]        prev_window;
-    logic [4:0]        next_window;
     logic signed [7:0] phase_sum;
     logic signed [7:0] timing_sum;
     logic [9:0]        amp_sum;
     logic [8:0]        scale_sum;
 
-    assign window      = {word, 3'(j)};
-    assign prev_window = (window == 5'd0)  ? window : window - 5'd1;
-    assign next_window = (window == 5'd31) ? window : window + 5'd1;
-
-    assign phase_sum  = 8'(window_phase[prev_window]) + (8'(window_phase[window]) <<< 1)
-                      + 8'(window_phase[next_window]) + 8'sd2;
-    assign timing_sum = 8'(window_timing[prev_window]) + (8'(window_timing[window]) <<< 1)
-                      + 8'(window_timing[next_window]) + 8'sd2;
-    assign amp_sum    = 10'(window_amp[prev_window]) + (10'(window_amp[window]) << 1)
-                      + 10'(window_amp[next_window]) + 10'd2;
+    assign phase_sum  = 8'(near_phase[j]) + (8'(near_phase[j+1]) <<< 1)
+                      + 8'(near_phase[j+2]) + 8'sd2;
+    assign timing_sum = 8'(near_timing[j]) + (8'(near_timing[j+1]) <<< 1)
+                      + 8'(near_timing[j+2]) + 8'sd2;
+    assign amp_sum    = 10'(near_amp[j]) + (10'(near_amp[j+1]) << 1)
+                      + 10'(near_amp[j+2]) + 10'd2;
 
     assign phase_next[j]  = phase_sum[7:2];
     assign timing_next[j] = timing_sum[7:2];
