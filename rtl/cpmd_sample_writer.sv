@@ -201,11 +201,18 @@ module cpmd_sample_writer
   // Packing and write port
   // ------------------------------------------------------------------
 
+  // Each lane is written by its own condition, with no variable part
+  // select, because the flattened form of a variable select reads out
+  // of range in two-state simulation.
   always_ff @(posedge gated_clk) begin
-    if (take_first)
+    if (take_first | (take_word & (word_count[1:0] == 2'd0)))
       mem_data[31:0] <= in_data;
-    else if (take_word)
-      mem_data[32*word_count[1:0] +: 32] <= in_data;
+    if (take_word & (word_count[1:0] == 2'd1))
+      mem_data[63:32] <= in_data;
+    if (take_word & (word_count[1:0] == 2'd2))
+      mem_data[95:64] <= in_data;
+    if (take_word & (word_count[1:0] == 2'd3))
+      mem_data[127:96] <= in_data;
 
     if (take_lane3) begin
       mem_slot <= frame_slot;
