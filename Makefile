@@ -8,7 +8,11 @@ BUILD   ?= build/cpmd
 SYNTH   := $(BUILD)/synth
 RESULTS := $(BUILD)/orfs/results/asap7/cpmd/base
 REPORTS := $(BUILD)/orfs/reports/asap7/cpmd/base
+LOGS    := $(BUILD)/orfs/logs/asap7/cpmd/base
 KEYS    := $(BUILD)/keys
+ECO     := $(BUILD)/eco
+FINAL   := $(BUILD)/final
+VIEWS   := $(BUILD)/views
 
 RTL_FILES ?= rtl/cpmd_pkg.sv $(filter-out rtl/cpmd_pkg.sv,$(wildcard rtl/*.sv)) \
              $(filter-out rtl/mem/fakeram%,$(wildcard rtl/mem/*.sv))
@@ -17,12 +21,16 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 FLOORPLAN_FILES := flow/config.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pdn.tcl flow/sdc.tcl flow/dont_use.tcl tools/tools.mk
-PLACE_FILES     := flow/port_flops.tcl flow/scan_stitch.tcl
-CTS_FILES       := flow/cts.tcl
+PLACE_FILES     := flow/port_flops.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
+CTS_FILES       := flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
+ROUTE_FILES     := flow/route.mk scripts/band_overflow.tcl
+FINISH_FILES    := flow/final_report.tcl
+ECO_FILES       := flow/eco.tcl
 
-.PHONY: all synth units floorplan place place_repair cts timing timing_repair timing_cts def picture \
+.PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
+        timing timing_repair timing_cts timing_route timing_eco def picture \
         check check_floorplan check_vt versions clean
-all: place check
+all: final check
 
 # --------------------------------------------------------------------
 # Content keys
@@ -39,6 +47,9 @@ SYNTH_KEY     := $(call content_key,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.
 FLOORPLAN_KEY := $(call content_key,floorplan,$(FLOORPLAN_FILES) $(SDC_FILES),$(FLOW_DONT_USE))
 PLACE_KEY     := $(call content_key,place,$(PLACE_FILES))
 CTS_KEY       := $(call content_key,cts,$(CTS_FILES))
+ROUTE_KEY     := $(call content_key,route,$(ROUTE_FILES))
+FINISH_KEY    := $(call content_key,finish,$(FINISH_FILES))
+ECO_KEY       := $(call content_key,eco,$(ECO_FILES))
 
 # --------------------------------------------------------------------
 # Synthesis
@@ -89,15 +100,102 @@ cts: place
 	@if [ $(CTS_KEY) -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_1_cts.odb; fi
 	$(call orfs,$(BUILD)/orfs,$(RESULTS)) cts
 
+# Global route, detailed route and fill. The global route stage also
+# records the overflow in each engine band.
+route: cts
+	@if [ $(ROUTE_KEY) -nt $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_1_grt.odb; fi
+	$(call orfs,$(BUILD)/orfs,$(RESULTS)) route
+
+# The flow's final report: database, extraction and netlist of the
+# routed and filled block
+finish: route
+	@if [ $(FINISH_KEY) -nt $(LOGS)/6_report.log ]; then rm -f $(LOGS)/6_report.log; fi
+	$(call orfs,$(BUILD)/orfs,$(RESULTS)) $(abspath $(LOGS))/6_report.log
+
+# --------------------------------------------------------------------
+# ECO and final outputs
+# --------------------------------------------------------------------
+
+# The last setup and hold repair on the routed block. It runs, and
+# writes the outputs, also when there is nothing to repair.
+eco: finish $(ECO)/cpmd.odb
+
+$(ECO)/cpmd.odb: $(ECO_KEY) $(RESULTS)/6_final.odb
+	mkdir -p $(ECO)
+	ECO_DIR=$(abspath $(ECO)) ECO_DB=$(abspath $(RESULTS))/6_final.odb \
+	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_SDC=$(abspath $(RESULTS))/1_2_yosys.sdc \
+	  ECO_SLOW_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" DONT_USE="$(FLOW_DONT_USE)" \
+	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
+	  $(call run_layout_tcl,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	cat $(ECO)/eco.txt
+
+# Where sign-off takes them: the DEF, the GDS and the netlist
+final: eco $(FINAL)/cpmd.gds
+
+$(FINAL)/cpmd.def: $(ECO)/cpmd.odb
+	mkdir -p $(FINAL)
+	cp $(ECO)/cpmd.def $(ECO)/cpmd.v $(ECO)/cpmd.spef $(FINAL)/
+
+$(FINAL)/klayout.lyt: $(TECH_LEF)
+	mkdir -p $(FINAL)
+	$(call klayout_tech,$(FINAL),$@)
+
+$(FINAL)/cpmd.gds: $(FINAL)/cpmd.def $(FINAL)/klayout.lyt
+	$(call stream_gds,$<,$@,$(FINAL)/klayout.lyt)
+
+# --------------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------------
+
+# Each Liberty view is written in a session of its own corner, from
+# the constraints without their driving cells, which name the slow
+# library and would add the clock port's driver to every arc.
+views: final $(VIEWS)/cpmd.lef $(VIEWS)/cpmd_slow.lib $(VIEWS)/cpmd_fast.lib
+
+$(VIEWS)/cpmd.lef: $(ECO)/cpmd.odb $(FINAL)/cpmd.gds flow/views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/cpmd.gds $(FINAL)/cpmd.v $(FINAL)/cpmd.spef $(VIEWS)/
+	VIEW_KIND=abstract VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
+	  VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_LIBS="$(LIBS_slow)" \
+	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/cpmd_%.lib: $(VIEWS)/cpmd.lef flow/views.tcl
+	VIEW_KIND=liberty VIEW_CORNER=$* VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
+	  VIEW_SDC=$(abspath $(VIEWS))/cpmd_undriven.sdc VIEW_SPEF=$(abspath $(VIEWS))/cpmd.spef \
+	  VIEW_LIBS="$(LIBS_$*)" \
+	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+
+# --------------------------------------------------------------------
+# Continuous integration
+# --------------------------------------------------------------------
+
+# The whole flow at full size through detailed routing, with its run
+# time and the figures that decide a run
+ci-flow:
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory route && status=0 || status=$$?; \
+	  echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/ci_flow.txt; \
+	  cat $(REPORTS)/band_overflow.txt 2>/dev/null | tee -a $(BUILD)/ci_flow.txt; \
+	  grep -h "violation" $(REPORTS)/5_route_drc.rpt 2>/dev/null | wc -l | sed 's/^/ci-flow: router violations /' | tee -a $(BUILD)/ci_flow.txt; \
+	  exit $$status
+
+# --------------------------------------------------------------------
+# Reports and pictures
+# --------------------------------------------------------------------
+
 def: $(BUILD)/3_place.def
 
 $(BUILD)/%.def: $(RESULTS)/%.odb
 	$(call write_def,$<,$@)
 
-picture: $(BUILD)/3_place.png
+picture: $(BUILD)/3_place.png $(BUILD)/final.png
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) $(call run_viewer,flow/picture.tcl)
+
+$(BUILD)/final.png: $(FINAL)/cpmd.def flow/picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 $(call run_viewer,flow/picture.tcl)
 
 # Timing in the functional mode, by the committed constraints, after
 # detailed placement, after the setup repair and after the clock tree
@@ -112,6 +210,26 @@ $(BUILD)/timing/%/summary.txt: $(RESULTS)/%.odb flow/report_place.tcl $(SDC_FILE
 	  REPORT_TREE=$(if $(filter 4_%,$*),1,0) \
 	  REPORT_LIBS="$(CELL_LIBS) $(SRAM_LIBS)" $(call run_layout_tcl,flow/report_place.tcl) > $(dir $@)report.log 2>&1
 	cat $@
+
+# The routed block before and after the ECO, one corner and mode a
+# session, as sign-off reads it: func at SS, TT and FF, shift at SS
+# and FF
+REPORT_RUNS := func_slow func_typical func_fast shift_slow shift_fast
+
+timing_route: $(foreach run,$(REPORT_RUNS),$(BUILD)/timing/route/$(run)/summary.txt)
+timing_eco:   $(foreach run,$(REPORT_RUNS),$(BUILD)/timing/eco/$(run)/summary.txt)
+
+corner_report = mkdir -p $(dir $@) && \
+  REPORT_DIR=$(abspath $(dir $@)) REPORT_DB=$(abspath $(1)) REPORT_SPEF=$(abspath $(2)) \
+  REPORT_SDC=$(abspath constraints/cpmd_$(word 1,$(subst _, ,$(3))).sdc) \
+  REPORT_LIBS="$(LIBS_$(word 2,$(subst _, ,$(3))))" \
+  $(call run_layout_tcl,flow/report_corner.tcl) > $(dir $@)report.log 2>&1 && cat $@
+
+$(BUILD)/timing/route/%/summary.txt: $(RESULTS)/6_final.odb flow/report_corner.tcl $(SDC_FILES)
+	$(call corner_report,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$*)
+
+$(BUILD)/timing/eco/%/summary.txt: $(ECO)/cpmd.odb flow/report_corner.tcl $(SDC_FILES)
+	$(call corner_report,$(ECO)/cpmd.odb,$(ECO)/cpmd.spef,$*)
 
 # --------------------------------------------------------------------
 # Own checks

@@ -118,10 +118,19 @@ clock group is declared.
 
 The layout reads the functional constraints with the test pins left
 free, so that the shift paths from each scan output to the next scan
-input get hold repair. The test pins then have an input delay of
-0.3 core period on ``core_clk``. After the clock tree is built, the
-constraints are read again with ``clock_tree_built`` set, and the port
-budgets then count from a reference register at the mean arrival.
+input get hold repair in the same run as the functional paths. The
+paths that start at ``scan_en`` and ``test_mode`` themselves are cut in
+the layout alone. The sign-off holds both pins by case analysis in
+every mode, so these paths are never timed there, and timed in the
+layout they would draw hold buffers onto every scan enable pin. After
+the clock tree is built, the constraints are read again with
+``clock_tree_built`` set, and the port budgets then count from a
+reference register at the mean arrival.
+
+The reference register's clock path takes the early derate and the
+capture register's the late one, so every input port starts about
+10% of the clock latency short of hold at each corner, some 45 ps at
+SS, which the hold repair pads.
 
 3 Synthesis
 ===========
@@ -233,6 +242,12 @@ a-priori, slot 0                286.20    170.91  R0         west
 a-priori, slot 1                286.20    149.31  R0         west
 ==============================  ========  ======  =========  ==========
 
+The signal pins are M4 bars, which the router reaches only on an M4
+track (0.048 um pitch). From its slot on the row grid each memory
+steps inward by up to seven rows until its pins, in its orientation,
+lie on the tracks, so a memory at the north edge may stand up to
+1.9 um below it, inside its own halo.
+
 Sample slots 0 and 1 face each other across one channel at the west
 edge, and slot 2 faces east toward the front end. The stack pair of a
 band faces across one channel, centred between the sample memories
@@ -318,8 +333,23 @@ half in 5 um bands, so that both ends lie toward the south edge. No
 chain ends on a synchronizer's first stage. The scan input and output
 of each chain pass through a port buffer placed at the pin, and each
 scan output moves to a net of its own. The tie that held the outputs
-low in the RTL also holds other constant pins, which keep it. The
-repair after placement builds the buffer tree of ``scan_en``.
+low in the RTL also holds other constant pins, which keep it.
+
+The global placement's repair buffers ``scan_en`` into a tree of
+inverters some 20 levels deep. Right after stitching, that tree is
+taken out and ``scan_en`` gets a tree built from the flops' locations.
+The loads are cut, at the median of the longer side, into compact
+groups, and each group gets a buffer at its centroid, as listed in
+the following table. The port buffer at the pin feeds the root.
+
+==========  ===============  =============
+Level       Cell             Loads
+==========  ===============  =============
+leaf        ``BUFx4f``       32 scan enable pins at most
+branch      ``BUFx6f``       8 leaves
+trunk       ``BUFx12f``      4 cells of the level below
+root        ``BUFx16f``      the top trunk cells
+==========  ===============  =============
 
 7 Flow
 ======
@@ -330,35 +360,62 @@ repair after placement builds the buffer tree of ``scan_en``.
 The stages, their hooks and their databases are given in the
 following table. A make target reruns its stages when the content key
 of its inputs changes: the RTL, constraints and synthesis script for
-synthesis, and the flow settings and hooks for the floorplan and the
-placement.
+synthesis, and for each later group of stages its settings file and
+hooks. The settings of the clock tree and of routing live in files of
+their own, so that a change there reruns only their stages.
 
-================  ================================  ===========================
-Stage             Hooks                             Database
-================  ================================  ===========================
-synthesis         ``tools/synth.tcl``               ``synth/cpmd.v``
-floorplan         ``flow/dont_use.tcl``,            ``2_1_floorplan.odb``
+================  ==================================  ===========================
+Stage             Hooks                               Database
+================  ==================================  ===========================
+synthesis         ``tools/synth.tcl``                 ``synth/cpmd.v``
+floorplan         ``flow/dont_use.tcl``,              ``2_1_floorplan.odb``
                   ``flow/pins.tcl``,
                   ``flow/scan_swap.tcl``
-memories          ``flow/macros.tcl``               ``2_2_floorplan_macro.odb``
-taps              stock                             ``2_3_floorplan_tapcell.odb``
-power grid        ``flow/pdn.tcl``                  ``2_4_floorplan_pdn.odb``
-global placement  ``flow/port_flops.tcl`` before,   ``3_3_place_gp.odb``
-                  ``flow/scan_stitch.tcl`` after
-repair            stock                             ``3_4_place_resized.odb``
-detailed          stock                             ``3_5_place_dp.odb``
+memories          ``flow/macros.tcl``                 ``2_2_floorplan_macro.odb``
+taps              stock                               ``2_3_floorplan_tapcell.odb``
+power grid        ``flow/pdn.tcl``                    ``2_4_floorplan_pdn.odb``
+global placement  ``flow/port_flops.tcl`` before,     ``3_3_place_gp.odb``
+                  ``flow/scan_stitch.tcl`` and
+                  ``flow/scan_tree.tcl`` after
+repair            stock                               ``3_4_place_resized.odb``
+detailed          stock                               ``3_5_place_dp.odb``
 placement
-setup repair      ``flow/dont_use.tcl``             ``3_6_place_repair_timing.odb``
-clock tree        ``flow/cts.tcl`` after            ``4_1_cts.odb``
-================  ================================  ===========================
+setup repair      ``flow/dont_use.tcl``               ``3_6_place_repair_timing.odb``
+clock tree        ``flow/cts_prepare.tcl`` before,    ``4_1_cts.odb``
+                  ``flow/cts.tcl`` after
+global route      band overflow (9.1) after           ``5_1_grt.odb``
+detailed route    stock                               ``5_2_route.odb``
+fill              stock                               ``5_3_fillcell.odb``
+final report      ``flow/final_report.tcl`` before    ``6_final.odb``
+ECO               ``flow/eco.tcl``                    ``eco/cpmd.odb``
+================  ==================================  ===========================
 
 The setup repair after placement is a side branch that measures the
 placed design at its best ahead of the clock tree. The clock tree
-stage starts from the detailed placement, reads the constraints again
-(2.5) and then repairs, in place of its own repair. The floorplan's
-early repair and the setup repair after placement swap Vt and sizes,
-and the stock stages set no cell bars there, so the bars are set by a
-hook before each.
+stage starts from the detailed placement. The floorplan's early repair
+and the setup repair after placement swap Vt and sizes, and the stock
+stages set no cell bars there, so the bars are set by a hook before
+each.
+
+The make targets are listed in the following table. Each runs the
+targets above it that it needs.
+
+==================  =======================================================
+Target              Result
+==================  =======================================================
+``cts``             clock tree, with the repair at both corners
+``route``           global and detailed route and fill, with the band
+                    overflow
+``finish``          the flow's final report, extraction and netlist
+``eco``             the ECO stage (10)
+``final``           ``final/cpmd.def``, ``final/cpmd.gds``, ``final/cpmd.v``
+``views``           the hand-off views (11)
+``timing_route``,   timing of the routed block before and after the ECO,
+``timing_eco``      one mode and corner a session
+``picture``         ``final.png`` of the routed block
+``ci-flow``         the whole flow through detailed routing, with its run
+                    time in ``ci_flow.txt``
+==================  =======================================================
 
 7.2 Settings
 ------------
@@ -366,22 +423,196 @@ hook before each.
 The flow settings that differ from the stock ASAP7 platform are listed
 in the following table.
 
-=========================  ========================================
+=========================  ==============================================
 Setting                    Value
-=========================  ========================================
-corner                     WC (SS, 0.63 V, 100 C)
+=========================  ==============================================
+corners                    slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
+                           25 C) in one session, the memories' typical
+                           view in both
+synthesis corner           WC (SS)
 Vt                         RVT, LVT, SLVT, RVT first
 core utilization           56%, with a height of 0.79 of the width
 placement density          0.62, timing driven
 memory halo                2 um, rows cut 2 um from each memory
 routing layers             M2 to M7, clocks M4 to M7
-clock tree buffers         ``BUFx4``, ``BUFx8``, ``BUFx12`` in LVT
-hold margin                10 ps
+clock tree                 8.1
+hold margin                15 ps, 5 ps in the ECO
+fill                       ``FILLER`` and ``FILLERxp5`` of each Vt, no
+                           decap
 threads                    8 in every step
-=========================  ========================================
+=========================  ==============================================
 
-8 Checks
-========
+Setup is repaired at SS and hold at FF in the same session. Note that
+a session with both corners loaded is used for repair only. Every
+timing report reads one corner, as the sign-off does (12).
+
+8 Clock tree
+============
+
+8.1 Registers
+-------------
+
+The tree is built by the tool's tree builder with the settings in the
+following table. The platform prices clock wires at 51 ohm/um, while
+the tree is routed from M4 up, where M5 has 19 ohm/um, so the clock
+wires are estimated as M5.
+
+======================  ==============================================
+Setting                 Value
+======================  ==============================================
+buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12`` in LVT, root
+                        ``BUFx12``
+skew bound              25 ps
+slew aim at registers   60 ps at SS
+clock wire estimate     M5
+======================  ==============================================
+
+Without a skew bound the tree builder spends skew on data paths, and
+the registers on port paths then leave the 5% (37 ps) of the mean
+arrival that the sign-off allows. Gated branches are balanced against
+the free-running ones.
+
+8.2 Memories
+------------
+
+The tree builder would put the memories on a macro tree of their own,
+clocked far from the registers. Their clock pins are therefore taken
+off the clock net before the tree is built and hung on the register
+tree after it, 55 ps ahead of the registers' mean arrival at FF. The
+offset covers the memories' 50 ps of input hold, about 2,700 inputs
+that would otherwise take most of the hold repair. It costs the paths
+into the memories about 100 ps at SS and gives the same to the read
+paths, whose 218 ps clock-to-output binds.
+
+The early tree nets lie near the middle of the die, far from most
+memories, and a lone wire of 150 um into the 25 fF clock pin would add
+over 100 ps. Each memory therefore gets a chain of ``BUFx8`` buffers of
+its own, one every 35 um, from a tap at the tree net's pin nearest the
+memory. The tree net sees one pin more and its other loads stay as
+the tree builder left them. For each memory the eight nets whose
+guessed arrival lies nearest the target are tried, timed, and the best
+kept. The search runs twice, since every chain moves the registers'
+mean a little. The arrivals are recorded in ``cts_memories.txt``.
+
+8.3 Repair
+----------
+
+After the memories hang on the tree the constraints are read again
+with ``clock_tree_built`` set (2.5), and setup and hold are repaired
+at both corners in place of the stage's own repair.
+
+9 Routing
+=========
+
+9.1 Global route
+----------------
+
+The global route runs on M2 to M7, clocks on M4 to M7, with the
+platform's 25% reduction of every layer's capacity. It writes a
+congestion report after every round of its repair of overflow. The
+stage then repairs slew, setup and hold on the global routes and
+routes the changed nets again.
+
+A script of the project's own measures the overflow in each engine
+band and appends it to ``band_overflow.tsv`` in the flow's work
+folder, one line a run. The bands are found from the memories: each
+spans from the east side of the west sample memories to the west side
+of the east column, and the north and south bands meet midway between
+the two bands' memories. The script counts the overflow, in tracks
+over the router's allowed capacity, of the first round and of the last
+round, in each band and in the rest of the die. The first round shows
+where the placement crowds the wires, and the last round must be near
+zero before detailed routing.
+
+9.2 Detailed route, antennas and fill
+-------------------------------------
+
+Detailed routing runs the stock stage on eight threads and repairs
+antennas, of which ASAP7's technology LEF states none. The rows are
+then filled with ``FILLER`` and ``FILLERxp5`` cells of the three Vt
+flavours. Decap cells are left out, because placed after routing they
+can break the spacing to wires.
+
+9.3 Final report
+----------------
+
+The flow's final report writes ``6_final.odb``, its DEF and netlist,
+and extracts ``6_final.spef`` by the platform's rules. The platform
+gives the M8 and M9 mesh no resistance, which stops the report's drop
+analysis, so a hook before it sets them to the extraction rules'
+8.4e-3 and 8.9e-3 kohm/um.
+
+10 ECO and outputs
+==================
+
+The ECO stage reads ``6_final.odb`` and the flow's extraction, for the
+slow and the fast corner, with the flow constraints (2.5). Where setup
+misses 0 ps or hold misses 5 ps it removes the fillers, repairs setup,
+then hold, and puts a ``BUFx2`` in front of each end that still
+misses hold, for up to four rounds. Only new and resized cells move in
+the legalization that follows. The nets of every cell that was added,
+resized or moved lose their wires, and the global and detailed route
+lay them anew. Fill and the supply connections follow. The stage runs,
+and writes its outputs, also when there is nothing to repair, and it
+records the slack before and after in ``eco/eco.txt``.
+
+The database and the DEF are written before the extraction, which
+drops the router's patches. The outputs are placed where the sign-off
+configuration expects them, as listed in the following table.
+
+=========================  =============================================
+File                       Contents
+=========================  =============================================
+``final/cpmd.def``         routed and filled layout, from the ECO
+``final/cpmd.gds``         the DEF streamed with the cells' GDS
+``final/cpmd.v``           netlist without fill and taps
+``final/cpmd.spef``        extraction of the routed block
+=========================  =============================================
+
+The GDS is streamed by KLayout with the platform's layer map. The
+KLayout technology finds its LEFs relative to the DEF's folder, so a
+technology file is written for ``final/`` itself. Streamed with LEFs
+that it cannot find, the GDS would lose its vias with only a warning.
+The memories have no layout and stay empty cells.
+
+11 Hand-off views
+=================
+
+``make views`` writes the views of the block for a level above it
+into ``views/``, as listed in the following table.
+
+=========================  =============================================
+File                       Contents
+=========================  =============================================
+``cpmd.gds``               layout
+``cpmd.lef``               abstract, occupied layers blocked
+``cpmd.v``                 netlist
+``cpmd.spef``              extraction
+``cpmd.sdc``               functional constraints as read, tree built
+``cpmd_slow.lib``          timing model at SS
+``cpmd_fast.lib``          timing model at FF
+=========================  =============================================
+
+Each Liberty view is written in a session of its own corner. With
+both corners loaded the fast view would take the slow clock-to-output.
+The sessions read a copy of the constraints without the driving
+cells, which name the slow library and would add the clock port's
+driver to every arc.
+
+12 Timing reports
+=================
+
+``make timing_route`` and ``make timing_eco`` time the block before and
+after the ECO with its extraction, one mode and corner a session, as
+the sign-off does: ``func`` at SS, TT and FF and ``shift`` at SS and
+FF, each with its committed constraints. Each report holds the worst
+slacks, the worst paths, the clock latencies, the largest clock slew
+at a register, and the spread of the registers on port paths around
+their clock's mean arrival against 5% of the period or 30 ps,
+whichever is larger.
+
+13 Checks
+=========
 
 Two checks of the project's own hold each placed layout to this
 document. The floorplan check reads the placed DEF and the flow

@@ -19,6 +19,12 @@ export ADDITIONAL_LEFS     = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS     = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export GDS_ALLOW_EMPTY     = fakeram.*
 
+# Setup is repaired at SS and hold at FF in one session. The memories
+# have one typical view, which both corners read.
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The netlist and constraints are handed in by the project Makefile.
 export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_2_yosys.v
 export SDC_FILE            ?= $(RESULTS_DIR)/1_2_yosys.sdc
@@ -76,10 +82,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT       = 100
 
 # --------------------------------------------------------------------
-# Clock tree
+# Later stages
 # --------------------------------------------------------------------
 
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Settings of the clock tree and of routing live in files of their
+# own, so that a change there reruns only their stages.
+include $(FLOW_DIR)cts.mk
+include $(FLOW_DIR)route.mk

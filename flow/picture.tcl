@@ -1,5 +1,5 @@
 # ====================================================================
-# picture.tcl  Picture of a placed cpmd DEF
+# picture.tcl  Picture of a placed or routed cpmd DEF
 # ====================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,10 +13,12 @@ foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, memories, blockages and pins, with the grid and the upper
-# layers hidden
+# Cells, memories, blockages and pins, with the grid hidden. A placed
+# design shows no metal, a routed one its signal layers.
+set routed [expr {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)}]
+set metal [expr {$routed ? {M8 M9 Pad V7 V8 V9} : {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9}}]
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad V1 V2 V3 V4 V5 V6 V7 V8 V9} {
+foreach layer $metal {
   lappend hidden "Layers/$layer" false
 }
 lappend hidden "Nets/Power" false "Nets/Ground" false "Tracks/Pref" false "Tracks/Non Pref" false

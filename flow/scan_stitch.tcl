@@ -226,6 +226,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $out_port connect $out_net
   drop_dangling $old_net
 
+  # A kept tie net still carries the port's name, which a netlist
+  # writer would take for the port and rename apart from the SPEF.
+  set kept [$block findNet [$out_port getName]]
+  if {$kept ne "NULL" && [llength [$kept getBTerms]] == 0} {
+    $kept rename "scan_tie_$chain"
+  }
+
   set last [lindex $order end]
   set qn [[$last findITerm QN] getNet]
   if {$qn eq "NULL"} {
@@ -253,3 +260,9 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 944 "scan_stitch: $chains chains stitched"
+
+# --------------------------------------------------------------------
+# Scan enable
+# --------------------------------------------------------------------
+
+source [file join [file dirname [info script]] scan_tree.tcl]

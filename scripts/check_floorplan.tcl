@@ -122,6 +122,35 @@ rule macro_orient [expr {![llength $bad_orient]}] "upright or mirrored, pins on 
 rule macro_place [expr {![llength $bad_place]}] "fixed inside the core [lrange $bad_place 0 2]"
 rule macro_halo [expr {![llength $no_halo]}] "every memory has a halo [lrange $no_halo 0 2]"
 
+# The router reaches an M4 pin only on an M4 track, and two memories
+# that nearly touch break the spacing of their obstructions.
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin - track_pitch
+set off_track {}
+set too_close {}
+foreach macro $macros {
+  set inst [lindex $macro 0]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set box [$iterm getBBox]
+    if {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch != 0} {
+      lappend off_track [$inst getName]
+      break
+    }
+  }
+  foreach other $macros {
+    if {[lindex $other 0] eq $inst} continue
+    lassign $macro - ax0 ay0 ax1 ay1
+    lassign $other - bx0 by0 bx1 by1
+    set gap [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+    if {$gap < 0.1} {
+      lappend too_close [$inst getName]
+      break
+    }
+  }
+}
+rule pin_tracks [expr {![llength $off_track]}] "memory pins on M4 tracks [lrange $off_track 0 2]"
+rule macro_gap [expr {![llength $too_close]}] "memories 0.1 um apart at least [lrange $too_close 0 2]"
+
 # In front of each pin edge: no macro within the channel, and no back
 # of a macro within the facing distance.
 set crowded {}

@@ -1,0 +1,175 @@
+# ====================================================================
+# eco.tcl  Last setup and hold repair on the routed block
+# ====================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set out_dir  $::env(ECO_DIR)
+set block_name cpmd
+
+source $platform/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE)
+
+# The routed block's extraction, for each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+set block [ord::get_db_block]
+set log [open $out_dir/eco.txt w]
+
+proc note {text} {
+  puts $::log $text
+  flush $::log
+  utl::info FLW 981 "eco: $text"
+}
+
+proc slack_summary {label} {
+  note [format "%-10s setup WNS %8.1f TNS %10.1f, hold WNS %8.1f TNS %10.1f" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+}
+
+# Place and master of every instance, to find what the repair moved
+proc footprint {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+slack_summary before
+
+# --------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------
+
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
+set hold_failing  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
+
+set changed 0
+if {$setup_failing || $hold_failing} {
+  remove_fillers
+  set before [footprint]
+  global_route -start_incremental
+
+  if {$setup_failing} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Ends that the repair leaves behind get a delay buffer at the pin,
+  # one round at a time, while a round still gains.
+  set buffer_cell $::env(ECO_HOLD_BUFFER)
+  for {set round 0} {$round < 4} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+    if {![llength $ends]} break
+    set index 0
+    foreach end $ends {
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $end] \
+        -buffer_name eco_hold_${round}_$index -net_name eco_hold_net_${round}_$index
+      incr index
+    }
+    note "round $round: $index delay buffers at ends that missed hold"
+  }
+
+  # Cells that the repair left alone are held, so that only new and
+  # resized cells move.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins were added, resized or moved lose their wires, so
+  # that the router lays them anew along the new guides.
+  set after [footprint]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+    incr changed
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  note "$changed cells added, resized or moved, [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+} else {
+  note "nothing to repair"
+}
+
+global_connect
+
+# --------------------------------------------------------------------
+# Outputs
+# --------------------------------------------------------------------
+
+# The database and the DEF are written before extraction, which drops
+# the router's patches.
+write_db $out_dir/$block_name.odb
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+}
+write_def $out_dir/$block_name.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $out_dir/$block_name.v
+write_sdc -no_timestamp $out_dir/$block_name.sdc
+
+if {$changed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out_dir/$block_name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out_dir/$block_name.spef
+  }
+} else {
+  file copy -force $::env(ECO_SPEF) $out_dir/$block_name.spef
+}
+slack_summary after
+close $log
