@@ -21,17 +21,27 @@ ASAP7_LIB  := $(ASAP7_DIR)/lib/NLDM
 ASAP7_LEF  := $(ASAP7_DIR)/lef
 TECH_LEF   := $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 
-vt_libs = $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
-          $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+# Cell libraries of one Vt at one corner (SS, TT or FF)
+vt_libs = $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+          $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+corner_libs = $(foreach vt,RVT LVT SLVT,$(call vt_libs,$(vt),$(1)))
 
-SRAM_NAMES := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
-CELL_LIBS  := $(call vt_libs,RVT) $(call vt_libs,LVT) $(call vt_libs,SLVT)
-SRAM_LIBS  := $(foreach m,$(SRAM_NAMES),$(ASAP7_LIB)/$(m).lib)
-CELL_LEFS  := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LEFS  := $(foreach m,$(SRAM_NAMES),$(ASAP7_LEF)/$(m).lef)
+SRAM_NAMES        := fakeram_256x128 fakeram7_64x256 fakeram7_128x64
+CELL_LIBS         := $(call corner_libs,SS)
+FAST_CELL_LIBS    := $(call corner_libs,FF)
+TYPICAL_CELL_LIBS := $(call corner_libs,TT)
+SRAM_LIBS         := $(foreach m,$(SRAM_NAMES),$(ASAP7_LIB)/$(m).lib)
+CELL_LEFS         := $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEFS         := $(foreach m,$(SRAM_NAMES),$(ASAP7_LEF)/$(m).lef)
+CELL_GDS          := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# Libraries by the corner names of the flow and of the reports
+LIBS_slow    := $(CELL_LIBS) $(SRAM_LIBS)
+LIBS_fast    := $(FAST_CELL_LIBS) $(SRAM_LIBS)
+LIBS_typical := $(TYPICAL_CELL_LIBS) $(SRAM_LIBS)
 
 # Flops without a scan twin, latches, SLVT flops and clock gates, and
 # the kit's small cells that crowd the pins.
@@ -72,6 +82,27 @@ write_def = echo 'read_db $(abspath $(1)); write_def $(abspath $(2))' > $(2).tcl
 run_layout_tcl = $(LAYPNR) -exit -no_init -threads $(THREADS) $(1)
 
 run_viewer = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads $(THREADS) $(1)
+
+# --------------------------------------------------------------------
+# Stream out
+# --------------------------------------------------------------------
+
+KLAYOUT ?= klayout
+
+# The KLayout technology finds its LEFs relative to the DEF's folder,
+# so each folder that a DEF is streamed from gets a technology of its
+# own. Streamed with LEFs that it cannot find, the GDS loses its vias
+# with only a warning.
+klayout_tech = python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+               --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(2) \
+               --lef-files $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) --reference-dir $(1)
+
+# DEF to GDS with the platform's layer map, merging the cells' GDS.
+# The memories have no layout and stay empty cells.
+stream_gds = GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=cpmd \
+             -rd in_def=$(abspath $(1)) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+             -rd out_file=$(abspath $(2)) -rd tech_file=$(abspath $(3)) -rd layer_map="" \
+             -r $(FLOW_HOME)/util/def2stream.py > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 tool_versions:
 	@$(GATESYN) --version | head -1
