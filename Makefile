@@ -237,13 +237,13 @@ $(BUILD)/timing/eco/%/summary.txt: $(ECO)/cpmd.odb flow/report_corner.tcl $(SDC_
 
 check: check_floorplan check_vt
 
-CHECK_STAGE ?= 3_place
+CHECK_DEF ?= $(BUILD)/3_place.def
 
-check_floorplan: $(BUILD)/$(CHECK_STAGE).def
+check_floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(abspath $<) \
 	  $(call run_viewer,scripts/check_floorplan.tcl)
 
-check_vt: $(BUILD)/$(CHECK_STAGE).def
+check_vt: $(CHECK_DEF)
 	python3 scripts/check_vt.py $<
 
 versions: tool_versions
@@ -252,3 +252,25 @@ clean:
 	rm -rf $(BUILD)
 
 .SECONDARY:
+
+# --------------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------------
+
+# The whole sign-off on the final layout, after the project's own
+# checks. Two jobs keep the block's parasitic and DRC steps within the
+# machine's memory.
+SIGNOFF_JOBS ?= 2
+
+.PHONY: signoff check_final
+signoff: final check_final equiv scan_check reset_check
+	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) --out build/signoff/whole
+
+check_final:
+	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL)/cpmd.def
+
+include ci.mk
+
+include tools/equivalence.mk
+include scripts/scan_shift/scan_check.mk
+include tools/reset_sim.mk

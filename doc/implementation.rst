@@ -641,3 +641,150 @@ SLVT share            at most 35% of the cells, taps and fillers aside
 flops, clock gates    LVT or RVT
 and clock buffers
 ====================  ==================================================
+
+14 CI gate
+==========
+
+``make ci-gate`` passes or fails the routed block after ``ci-flow``. It
+reads ``6_final.odb`` with the flow's ``6_final.spef`` where the final
+report is newer than the route, and otherwise ``5_route.odb``, which it
+extracts once by the platform's rules. Both modes are timed at SS and
+at FF, each mode and corner in a session of its own, with the
+committed constraints read after ``clock_tree_built`` is set (2.5).
+Only one corner's libraries are read in a session, because with both
+loaded the fast corner takes slow delays. The four sessions run side
+by side on one thread each.
+
+The gate builds nothing. It prints one line a check, writes
+``gate/summary.txt`` with a file of details for each check beside it,
+and exits with 1 when any check fails. A check also fails when its
+database, report or list is missing, when a line of it cannot be
+read, and when its session stops with an error or runs past 3,600 s.
+
+14.1 Checks
+-----------
+
+The checks and what fails each are listed in the following table.
+
+=====================  =====================================================
+Check                  Fails on
+=====================  =====================================================
+``macros``             a memory that is not fixed, leaves the core,
+                       overlaps another, has its corner off the site and
+                       row grid or a signal pin off the M4 tracks, or
+                       stands in an orientation of the other band (4.2),
+                       or a count other than 16
+``supply``             a power or ground pin of any instance, memories
+                       included, that is not on ``VDD`` or ``VSS``
+``unrouted``           a signal net of two pins or more that has no wire,
+                       or whose wire misses a pin
+``drc``                a violation in ``5_route_drc.rpt``
+``pending``            a row of ``signoff/pending`` that is not a key
+                       followed by a reason
+``sdc``                an object or list that matches nothing, or an
+                       error, while the constraints of either mode are
+                       read
+``unconstrained``      an endpoint without a setup or hold check in
+                       either mode
+``slack_MODE_CORNER``  a negative worst setup or hold slack, unless
+                       ``signoff/pending`` holds the row ``cpmd:slack``
+=====================  =====================================================
+
+The timer lists two kinds of pin as unconstrained endpoints that are
+not, and the gate counts them apart. The first are the 31 input ports
+that drive nothing (``apb_pwdata[31:5]``, ``apb_paddr[1:0]``,
+``apb_penable``, ``smp_desc[31]``). The second are pins whose only
+check is the bound of one core period from the reset ports (2.4), the
+first stages of both reset synchronizers, and in the shift mode also
+``u_control.u_core_status.core_alive``. The timer reports their paths
+against that bound, so they are timed.
+
+Negative slack passes only while the open items hold ``cpmd:slack``
+for the whole check, and the line then says so. A row for one item of
+the check (``cpmd:slack:ITEM``) does not count. Rows of other keys are
+read only for their form.
+
+14.2 Results
+------------
+
+The results on the databases of the current netlist (commit 7fbd2b2),
+which the flow wrote through the final report, are given in the
+following table. Both are timed with the same extraction rules, so
+their slacks agree.
+
+=====================  ==============================  ==============================
+Check                  ``5_route.odb``                 ``6_final.odb``
+=====================  ==============================  ==============================
+``macros``             pass, 16 memories               pass, 16 memories
+``supply``             fail, 2,224 of 1,688,326 pins   pass, 1,688,326 pins
+``unrouted``           pass, 171,537 nets              pass, 171,537 nets
+``drc``                pass, 0 violations              pass, 0 violations
+``pending``            pass, 25 rows                   pass, 25 rows
+``sdc``                pass, 0 in each mode            pass, 0 in each mode
+``unconstrained``      pass, 0 in each mode            pass, 0 in each mode
+``slack_func_slow``    setup 2.5, hold 32.4            setup 2.5, hold 32.4
+``slack_func_fast``    setup 124.9, hold 7.4           setup 124.9, hold 7.4
+``slack_shift_slow``   setup 5,156.0, hold 32.4        setup 5,156.0, hold 32.4
+``slack_shift_fast``   setup 5,584.5, hold 7.4         setup 5,584.5, hold 7.4
+run time               38 to 47 s, with extraction     21 to 35 s
+=====================  ==============================  ==============================
+
+In ``5_route.odb`` the supply pins of 1,112 cells are on no net: the
+1,016 buffers of the scan-enable tree (6), the 26 scan port buffers
+and the 70 buffers of the memory clock chains (8.2). The hooks that
+add them do not connect their supply pins, and the final report's
+supply connection does, so ``6_final.odb`` passes. Since ``ci-flow``
+ends after detailed routing, the gate fails in CI until those pins
+are connected before routing.
+
+Each session takes 20 to 30 s, and the layout checks a few seconds
+ahead of them. Note that ``cpmd:slack`` is still listed although
+every slack is met, and each slack line says so.
+
+14.3 Bad inputs
+---------------
+
+Every check was seen to fail on a bad input, made as listed in the
+following table. The database edits were made with odb commands in a
+layout session on a copy of ``6_final.odb`` (``setLocation``,
+``setPlacementStatus``, ``setOrient``, ``disconnect``, ``connect``,
+``odb::dbWire_destroy``) and written with ``write_db``. The gate then
+read the copy with the flow's ``6_final.spef`` (``GATE_DB``,
+``GATE_SPEF``). The other inputs were given by ``GATE_FUNC_SDC``,
+``GATE_SHIFT_SDC``, ``GATE_DRC``, ``GATE_PENDING`` and
+``GATE_TIMEOUT``. In every case but the last three, the named check
+failed alone, or with ``unrouted`` where a moved cell left its wires.
+
+=================  ===============================================  ==========================================
+Check              Bad input                                        Line
+=================  ===============================================  ==========================================
+``unrouted``       ``3_place.odb``                                  164,607 of 164,607 nets without a wire
+``unrouted``       wire of net ``_000001_`` (three pins) destroyed  1 without a wire
+``unrouted``       flop ``u_control.u_apb_reset.logic_stage``       3 open
+                   moved two sites
+``slack_*``        the copy without a wire, with no SPEF            extraction stops on the open, the four
+                                                                    slack lines fail
+``macros``         sample memory of slot 1 moved half a site,       5 faults
+                   a-priori memory of slot 0 set ``PLACED``,
+                   north stack memory 1 turned to ``MX``
+``macros``         boundary memory of slot 0 moved 27 um down,      4 faults, two overlaps, the core left
+                   sample memory of slot 0 moved 0.108 um west
+``supply``         ``VDD`` of the boundary memory of slot 1         2 off ``VDD`` and ``VSS``
+                   disconnected, ``VSS`` of one flop on ``VDD``
+``sdc``            func: ``set_case_analysis 0 [get_pins            func 1
+                   u_control/no_such_cell/A]`` added
+``sdc``            shift: a missing port, cell, clock and pin       shift 7
+                   named in four lines
+``unconstrained``  ``irq`` left out of the ``pclk`` output delays   1 in each mode (``irq``)
+``drc``            one made-up ``Short`` on M2 in the report        1 violation
+``drc``            a report holding ``DRC clean``                   1 line not understood
+``drc``            no report                                        no report
+``pending``        a row ``cpmd:timing`` without a reason           1 line not understood
+``pending``        no list                                          no list
+``slack_*``        func core period 700 ps, row ``cpmd:slack``      ``slack_func_slow``, setup -38.5 ps; with
+                   taken out                                        the row it passes as listed
+all                no database                                      9 of 11 fail, no session started
+sessions           a missing FF library                             both FF sessions exit with 1, 4 checks
+                                                                    fail
+sessions           ``GATE_TIMEOUT=5``                               every session times out, 6 checks fail
+=================  ===============================================  ==========================================

@@ -198,6 +198,9 @@ When both slots can run, the slot that did not run last goes first.
 
 The control port is APB with a 12-bit byte address. Registers are 32
 bits wide at word addresses; ``apb_paddr[1:0]`` is ignored. A transfer
+is decoded in its setup phase, which an APB requester always follows
+with an access phase, so ``apb_penable`` is not read. Write data above
+bit 4 are ignored, since no field lies there. A transfer
 completes without wait states, except a write to ``CONFIG``, which
 holds ``apb_pready`` low until the core has acknowledged the new
 configuration. An address that is not in the table below completes with

@@ -221,6 +221,7 @@ foreach pass {1 2} {
   }
 }
 detailed_placement
+global_connect
 
 # Arrivals once all memories hang on the tree
 read_flow_constraints

@@ -224,13 +224,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set old_net  [$out_port getNet]
   set out_net  [odb::dbNet_create $block "scan_out_net_$chain"]
   $out_port connect $out_net
-  drop_dangling $old_net
 
-  # A kept tie net still carries the port's name, which a netlist
-  # writer would take for the port and rename apart from the SPEF.
-  set kept [$block findNet [$out_port getName]]
-  if {$kept ne "NULL" && [llength [$kept getBTerms]] == 0} {
-    $kept rename "scan_tie_$chain"
+  # The old net keeps the port's name, and where its tie also feeds
+  # other pins it stays. Readers of the DEF would then join it to the
+  # port, so it is renamed before the dangling part is dropped.
+  if {$old_net ne "NULL"} {
+    $old_net rename "scan_tie_$chain"
+    drop_dangling $old_net
   }
 
   set last [lindex $order end]

@@ -169,4 +169,8 @@ if {[llength $inverted_sinks]} {
   append message ", [llength $inverted_sinks] inverted loads on [join $counts { + }] cells"
 }
 
+# The new buffers, and the port buffers of the stitching, join the
+# supply nets here. The stock stages connect them only at the end.
+global_connect
+
 utl::info FLW 962 "scan_tree: [llength $old_cells] buffers and inverters removed, $message"

@@ -1,0 +1,24 @@
+// ====================================================================
+// extra_cells.v  Clock gate model that the Liberty views lack
+// ====================================================================
+
+// The clock gate's latch is described by a state table, which the
+// Liberty reader skips. It is open while CLK is low.
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
