@@ -148,7 +148,8 @@ sample writer       ``smp_ready`` high while a frame is open, except for
                     single cycles after a cycle in which the last word could
                     have been taken while no other sample slot is free
                     (I 2), low between frames while three complete frames
-                    are held, and no frame opens with all three held
+                    are held, high between frames within 200 cycles once
+                    fewer are held, and no frame opens with all three held
 clock edges         core outputs change only at a ``core_clk`` rising edge,
                     APB outputs and ``irq`` only at a ``pclk`` rising edge
 unknown values      ``smp_ready``, ``dec_tx_valid``, ``dec_rx_credit``,
@@ -240,11 +241,15 @@ backpressure   limit 3, 60% free chance, 4% withhold          data and tags beat
 min_credit     N = 1, limit 2                                 data, one beat a credit                     I 3.2
 cut_frame      cuts at words 1,000, 2,047 and 1, 5 and 3      ``FRAMES_CUT`` 3, ``WORDS_DROPPED`` 8,      I 2
                words outside a frame, zero amplitude, set     ``IRQ_STATUS.CUT`` and ``irq``, the next
-               reserved bit, 10% idle cycles, limit 2         frames decode
+               reserved bit, 10% idle cycles, limit 2, then   frames decode, ``smp_ready`` high after
+               from empty slots limit 12, the first frame     the fourth cut while two frames are
+               stopped after pass 4 and the third cut at      held, ``FRAMES_CUT`` 4
+               word 1,500 once the first has ended
 apb_config     reset values, unmapped reads and writes,       read values, ``apb_pslverr``, running       I 3.5, I 4
                ``paddr[1:0]``, writes to read-only            frames keep their limit, the next takes
-               registers, ``IRQ_ENABLE``, limit changes       the new one, 0 runs as 1 and 15 as 12,
-               4, 2, 6, then 2 below a running count, 0,      live counter and ``STATUS`` reads
+               registers, ``IRQ_ENABLE``, 65,540 stop         the new one, 0 runs as 1 and 15 as 12,
+               reports before any frame, limit changes        live counter and ``STATUS`` reads,
+               4, 2, 6, then 2 below a running count, 0,      ``STOPS_DROPPED`` saturated at 65,535
                15 and 3, in mid-frame
 core_reset     core reset at a random phase in mid-pass and   outputs low by the third edge, APB          S 2.2, I 4.3,
                again in mid-reply, a sample word and a        registers kept, counters 0 after the        I 5
@@ -270,9 +275,12 @@ slow_decoder   replies 650 to 1,400 cycles after the last     slots wait for the
                replies, limit 3
 slot_reuse     final stop of frame 0 held 6,000 cycles,       no beat on the held slot, at least two      I 3.4
                a reply beat for that slot meanwhile, limit 2  other frames end first, one beat dropped
-shift          ``test_mode`` and ``scan_en`` high with both   no handshake output unknown during shift,   S 2, S 2.3
-               clocks at 10 ns and the resets asserted for    frames decode after the return to
-               40 cycles, then func and a reset               ``func``
+shift          ``test_mode`` and ``scan_en`` high with both   no handshake output unknown during shift,   S 2, S 2.2,
+               clocks at 10 ns and the resets asserted for    ``smp_ready`` and ``dec_link_up`` high      S 2.3
+               40 cycles, then ``scan_en`` low and both       within 400 cycles of the release in test
+               resets released in test mode, the core         mode and low one edge into its reset,
+               reset asserted again, then func and a reset    frames decode after the return to
+                                                              ``func``
 =============  =============================================  ==========================================  ===========
 
 3 Results
@@ -316,23 +324,24 @@ longest pass interval, slow decoder             2,232 cycles
 --------
 
 The results of the twelve runs in Verilator are given in the following
-table. They take about 9 s together, against the 40 s allowed. Seeds 2
-and 3 gave the same results.
+table. They took 13.1 s together as the sign-off ran them, on a machine
+shared with other jobs, against the 40 s allowed. Seeds 2 and 3 gave
+the same results.
 
 =============  ======  ======  ========  =======  ======
 Run            Result  Frames  Passes    Beats    Time
 =============  ======  ======  ========  =======  ======
-workload       pass    10      99        50,688   1.9 s
-early_stop     pass    12      37        18,991   1.0 s
-backpressure   pass    8       20        10,240   0.8 s
-min_credit     pass    5       7         3,584    0.3 s
-cut_frame      pass    5       10        5,120    0.5 s
-apb_config     pass    11      43        22,016   1.1 s
-core_reset     pass    7       20        10,392   0.6 s
-apb_reset      pass    8       38        19,456   0.8 s
-link_reset     pass    8       29        15,448   0.7 s
+workload       pass    10      99        50,688   2.4 s
+early_stop     pass    12      37        18,991   1.1 s
+backpressure   pass    8       20        10,240   0.9 s
+min_credit     pass    5       7         3,584    0.4 s
+cut_frame      pass    8       21        10,752   0.9 s
+apb_config     pass    11      43        22,016   2.7 s
+core_reset     pass    7       20        10,392   0.9 s
+apb_reset      pass    8       38        19,456   1.0 s
+link_reset     pass    8       29        15,448   1.2 s
 slow_decoder   pass    6       15        7,680    0.6 s
-slot_reuse     pass    6       11        5,632    0.4 s
+slot_reuse     pass    6       11        5,632    0.5 s
 shift          pass    4       6         3,072    0.4 s
 =============  ======  ======  ========  =======  ======
 
@@ -356,15 +365,89 @@ following table.
 =========  ========  ===========  =======
 Measure    Covered   Share        Bar
 =========  ========  ===========  =======
-lines      1,538     99.1%        90%
-branches   601       98.2%        90%
+lines      1,536     99.4%        90%
+branches   604       98.5%        90%
 =========  ========  ===========  =======
 
-Of the 612 branch arms, the 11 not reached are four saturation arms in
-the front end and the re-estimator, two waits of the re-estimator for
-the boundary memory, two default case arms, one wait of the APB side
-for a configuration acknowledge, the scheduler's choice when both slots
-are ready in one cycle, and the scheduler's clamp of a limit above 12.
+Of the 1,546 lines, 10 are not reached. Of the 613 branch arms, the 9
+not reached are three saturation arms in the re-estimator, two waits
+of the re-estimator for the boundary memory, one default case arm, the
+APB side's arm for a core reset that cuts a handover short, the
+scheduler's choice when both slots are ready in one cycle, and the
+scheduler's clamp of a limit above 12.
+
+3.5 Mutants
+-----------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20
+more in control logic, and needs 26 and 14 of them caught. A mutant is
+caught when a run fails or hangs. Before the saturation, sample slot
+and test mode checks of section 2 were added, the runs caught 25 of the
+30 and 14 of the 20. The survivors of the default draw, the behaviour
+that each one changes at the ports, and what the bench does about it
+are listed in the following table.
+
+====  =========================================  ===========================================  ===============
+No.   Mutant                                     Behaviour at the ports                       Outcome
+====  =========================================  ===========================================  ===============
+7     the third sample slot, cut while it        the slot is lost when the next frame takes   caught by
+      fills, stays in its filling state          another, so ``smp_ready`` stays low          ``cut_frame``
+                                                 between frames with two frames held (I 2)
+21    bit 6 of ``STOPS_DROPPED`` taken as 0 in   the counter wraps to 0 after 65,535 (I 4.2)  caught by
+      the saturation compare                                                                  ``apb_config``
+29    the test bypass of the core reset          the core stays in reset in test mode with    caught by
+      inverted                                   ``core_rst_n`` high (S 2.2)                  ``shift``
+11    engine 1 reads one more estimate word      none, because the word goes to a register    not reachable
+      after the last window of each stream       that every pass reloads before its first
+                                                 window
+16    bit 4 of the interpolation product forced  none, because setting a bit below the        equivalent
+      to 1 ahead of the rounding add             rounding point cannot carry into bits 16:8,
+                                                 which are the only ones kept
+92    the estimate update also runs after a      none, because it writes the estimate words   not reachable
+      frame's final pass                         of a frame that has ended, and the next
+                                                 frame in the slot starts from its
+                                                 descriptor and rewrites every word before
+                                                 it reads one
+93    the sample writer writes the memory on     none, because the partial words go to the    not reachable
+      every word instead of every fourth         address that the fourth word then writes
+                                                 in full, in a slot that no engine reads
+                                                 while it fills
+98    the estimate update's memory request       none, because the request stays up only      not reachable
+      loses its core reset                       after a core reset that falls in one of
+                                                 its few request cycles, and then reads an
+                                                 estimate word at the lowest priority that
+                                                 nothing uses until the next update
+99    the APB side no longer notes that a core   none, because the core asks for its          not reachable
+      reset cut a handover short                 configuration after every core reset
+                                                 (I 4.3), which starts the same handover
+100   the enable of bit 2 of window 8's timing   none, because in every pass of the runs      not reachable
+      result stuck on                            window 8's own result was written two
+                                                 cycles before the update read the windows,
+                                                 over the bits copied from earlier results
+106   the oldest-frame choice misorders sample   only which decoding slot each of two         not settled by
+      slots 1 and 2 after a frame completes in   waiting frames takes, which I 3.5 leaves     the documents
+      slot 1                                     open (see below)
+====  =========================================  ===========================================  ===============
+
+Two complete frames wait at once only while the link is down, and both
+decoding slots are then free, so mutant 106 changes only which slot the
+oldest frame takes and therefore which of the two runs first. Three
+waiting frames fill the sample slots in orders for which the mutant
+still starts the oldest or the second oldest first, which the slot
+order check allows.
+
+The test mode check of the shift run was also run on a copy of the RTL
+whose reset synchronizers had no test bypass. There the outputs fell
+at the third edge of the core reset, and the run failed.
+
+The results with the checks in place are given in the following table.
+
+=======  ======  =====  ===
+Draw     Before  After  Bar
+=======  ======  =====  ===
+all      25      28     26
+control  14      14     14
+=======  ======  =====  ===
 
 4 Limits and open points
 ========================
@@ -377,11 +460,14 @@ The following points are not covered or were decided by the bench.
   data while ``scan_en`` is high, and the specification gives the
   outputs no value in shift mode. The shift run therefore checks only
   that no handshake output is unknown during shift, and that frames
-  decode after the return to ``func``. The chains themselves are
-  checked by the scan shift simulation of the netlist checks.
-- Counter saturation at 65,535, an ``IRQ_STATUS`` clear in the same
-  cycle as an event, and a ``CONFIG`` write during a running handover
-  other than the ones after a reset are not reached.
+  decode after the return to ``func``. The reset bypass of test mode is
+  checked with ``scan_en`` low, where every flop takes its functional
+  input. The chains themselves are checked by the scan shift simulation
+  of the netlist checks.
+- Counter saturation at 65,535 is reached for ``STOPS_DROPPED`` only.
+  An ``IRQ_STATUS`` clear in the same cycle as an event, and a
+  ``CONFIG`` write during a running handover other than the ones after
+  a reset are not reached.
 - The rule that the slot that did not run last goes first (I 3.5) is
   checked only through the workload figures. No run makes both slots
   ready in one cycle, not even the long link drop that leaves two
@@ -396,4 +482,8 @@ The following points are not covered or were decided by the bench.
   no latency from ``dec_peer_up`` to the detector's view of the link.
   The lag of "about two ``pclk`` cycles" in I 4.3 is taken as at most
   three. Only bits 3:0 of ``CONFIG`` and 4:0 of ``IRQ_ENABLE`` are
-  written.
+  written. The documents give no time from a frame's stop report to its
+  sample slot showing free on ``smp_ready``, nor from a reset release
+  in test mode to the core having its configuration. The bench allows
+  the bounds given in 1.4 and in the shift run, and the design takes 5
+  and 8 cycles.

@@ -34,6 +34,15 @@ module cpmd_tb;
   // announces its entries
   localparam int ANNOUNCE_DELAY   = 4;
 
+  // Core cycles from a frame's stop report until smp_ready shows its
+  // sample slot free again, which covers the estimate update and the
+  // release with a wide margin
+  localparam int RELEASE_CYCLES   = 200;
+
+  // Core cycles that the core may take to leave a reset released in
+  // test mode, which includes the configuration handover
+  localparam int TEST_RELEASE     = 400;
+
   localparam int ERROR_LIMIT      = 40;
   localparam int STALL_LIMIT      = 30000;
   localparam int APB_TIMEOUT      = 3000;
@@ -294,11 +303,15 @@ module cpmd_tb;
     event_cycle.delete();
   endfunction
 
+  function automatic int saturated(input int count);
+    return (count > COUNTER_MAX) ? COUNTER_MAX : count;
+  endfunction
+
   function automatic int count_at(input int index, input int at_cycle);
     int total;
     total = 0;
     foreach (event_index[i]) if (event_index[i] == index && event_cycle[i] <= at_cycle) total++;
-    return total;
+    return saturated(total);
   endfunction
 
   // ------------------------------------------------------------------
@@ -383,6 +396,9 @@ module cpmd_tb;
   int       pause_plan [int];
   int       pause_left      = 0;
   bit       pause_done      = 1'b0;
+  int       cut_wait [int];
+  int       open_after_seq  = -1;
+  int       ready_low_free  = 0;
   tb_frame  waiting [$];
 
   function automatic tb_frame make_frame();
@@ -415,6 +431,16 @@ module cpmd_tb;
     return held;
   endfunction
 
+  // A planned cut can wait until an older frame has ended and its slot
+  // has been released
+  function automatic bit open_allowed();
+    if (open_after_seq < 0) return 1'b1;
+    if (!seq_end_cycle.exists(open_after_seq) || cycle < seq_end_cycle[open_after_seq] + RELEASE_CYCLES)
+      return 1'b0;
+    open_after_seq = -1;
+    return 1'b1;
+  endfunction
+
   function automatic void source_step(input bit quiet);
     bit valid;
     bit ready;
@@ -443,7 +469,8 @@ module cpmd_tb;
 
     // Next word, held until taken
     if (!offering) begin
-      if (!source_active && stray_left == 0 && source_on && frames_made < source_frames) begin
+      if (!source_active && stray_left == 0 && source_on && frames_made < source_frames &&
+          open_allowed()) begin
         source_frame  = make_frame();
         source_active = 1'b1;
       end
@@ -514,6 +541,7 @@ module cpmd_tb;
       // The next frame's first word cuts this one
       source_active = 1'b0;
       source_word   = 0;
+      if (cut_wait.exists(source_frame.number)) open_after_seq = cut_wait[source_frame.number];
     end
   endfunction
 
@@ -665,6 +693,7 @@ module cpmd_tb;
   stop_t    stops [$];
   logic [40:0] stray_beats [$];
   int       stray_slots [$];
+  int       stop_flood     = 0;
 
   function automatic bit hard_match(input int slot);
     tb_frame frame;
@@ -1027,6 +1056,12 @@ module cpmd_tb;
         end
       end
 
+      // stop reports for random slots, one a cycle
+      if (!stop_valid && stop_flood > 0) begin
+        stop_valid = 1'b1;
+        stop_flood--;
+      end
+
       if (beat_valid) begin
         rx_pool--;
         rx_beats_sent++;
@@ -1083,6 +1118,16 @@ module cpmd_tb;
     if (expect_link && link_out_q && dec_link_up !== 1'b1)
       fail("dec_link_up fell while the core was out of reset");
     link_out_q = (dec_link_up === 1'b1);
+
+    // A sample slot freed by a frame's end shows on smp_ready once the
+    // slot is released
+    if (!core_quiet && expect_link && !frame_open && smp_ready !== 1'b1 && frames_held() < SAMPLE_SLOTS)
+      ready_low_free++;
+    else
+      ready_low_free = 0;
+    if (ready_low_free == RELEASE_CYCLES)
+      fail($sformatf("smp_ready low for %0d cycles between frames with only %0d of %0d sample slots held",
+                     RELEASE_CYCLES, frames_held(), SAMPLE_SLOTS));
 
     rx_credit_step(link_now);
     tx_link_step(link_now);
@@ -1248,8 +1293,8 @@ module cpmd_tb;
     wait_pclk(40);
     for (int i = 0; i < COUNTERS; i++) begin
       apb_read(REG_FRAMES_DONE + 12'(4 * i), data);
-      if (data !== 32'(count_total[i]))
-        fail($sformatf("%s: expected %0d, read %0d", counter_name(i), count_total[i], data));
+      if (data !== 32'(saturated(count_total[i])))
+        fail($sformatf("%s: expected %0d, read %0d", counter_name(i), saturated(count_total[i]), data));
     end
   endtask
 
@@ -1563,7 +1608,8 @@ module cpmd_tb;
 
   // Cut frames and words outside a frame
   task automatic run_cut_frame();
-    cycle_limit = 60000;
+    int seq;
+    cycle_limit = 80000;
     cut_plan[1]   = 1000;
     cut_plan[2]   = 2047;
     cut_plan[3]   = 1;
@@ -1586,11 +1632,27 @@ module cpmd_tb;
                      count_total[CNT_CUT], count_total[CNT_WORDS]));
     clear_irq(5'b00010);
     check_irq();
+
+    // From empty slots the third frame takes the last free sample slot.
+    // It is cut once the first frame has ended at its fourth pass, so a
+    // slot stays free for the frame that follows the cut.
+    set_limit(12);
+    seq = seq_count;
+    plan[plan_key(seq, 4)] = ACT_STOP;
+    cut_plan[frames_made + 2]  = 1500;
+    cut_wait[frames_made + 2]  = seq;
+    source_frames = frames_made + 4;
+    source_on = 1'b1;
+    wait_first_beat(seq + 2);
+    wait_core(2 * RELEASE_CYCLES);
+    finish_checks();
+    if (count_total[CNT_CUT] != 4)
+      fail($sformatf("the plan cuts 4 frames, the bench counted %0d", count_total[CNT_CUT]));
   endtask
 
   // Register map and limit changes in mid-frame
   task automatic run_apb_config();
-    cycle_limit = 90000;
+    cycle_limit = 170000;
     start_run();
 
     // reset values and the map
@@ -1611,6 +1673,12 @@ module cpmd_tb;
     apb_check(REG_IRQ_ENABLE, 32'b10101, '1, "IRQ_ENABLE");
     write_irq_enable(5'b11111);
     apb_check(REG_CONFIG, CONFIG_RESET, '1, "CONFIG after unmapped writes");
+    check_irq();
+
+    // a counter saturates at 65,535
+    stop_flood = COUNTER_MAX + 5;
+    while (stop_flood > 0 && !abort_run) @(negedge core_clk);
+    check_counters_exact();
     check_irq();
 
     set_limit(4);
@@ -1896,6 +1964,7 @@ module cpmd_tb;
 
   // Shift mode, then back to functional use
   task automatic run_shift();
+    int wait_count;
     cycle_limit = 40000;
     start_run();
     set_limit(1);
@@ -1922,7 +1991,33 @@ module cpmd_tb;
         fail($sformatf("handshake output unknown in shift mode: smp_ready %b dec_tx_valid %b dec_rx_credit %b dec_link_up %b apb_pready %b irq %b",
                        smp_ready, dec_tx_valid, dec_rx_credit, dec_link_up, apb_pready, irq));
     end
-    scan_en   = 1'b0;
+
+    // In test mode the reset ports act without their synchronizers, so
+    // the core leaves reset with its port and enters it at the next edge.
+    scan_en = 1'b0;
+    wait_core(2);
+    @(negedge pclk);
+    presetn = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_count = 0;
+    while (!(smp_ready === 1'b1 && dec_link_up === 1'b1) && wait_count < TEST_RELEASE) begin
+      @(negedge core_clk);
+      wait_count++;
+    end
+    if (wait_count >= TEST_RELEASE)
+      fail($sformatf("smp_ready %b dec_link_up %b %0d cycles after a reset release in test mode",
+                     smp_ready, dec_link_up, TEST_RELEASE));
+    else
+      note($sformatf("smp_ready and dec_link_up high %0d cycles after a reset release in test mode", wait_count));
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (smp_ready !== 1'b0 || dec_link_up !== 1'b0)
+      fail($sformatf("smp_ready %b dec_link_up %b one core_clk edge into a core reset in test mode",
+                     smp_ready, dec_link_up));
+    presetn = 1'b0;
+    wait_core(4);
+
     test_mode = 1'b0;
     set_core_period(func_period_ps);
     wait_core(4);

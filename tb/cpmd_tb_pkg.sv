@@ -52,6 +52,7 @@ package cpmd_tb_pkg;
   localparam int CNT_ABORTED   = 4;
   localparam int CNT_WORDS     = 5;
   localparam int COUNTERS      = 6;
+  localparam int COUNTER_MAX   = 65535;
 
   function automatic string counter_name(input int index);
     case (index)
