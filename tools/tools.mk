@@ -7,6 +7,7 @@
 # --------------------------------------------------------------------
 
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 GATESYN     ?= gatesyn
 LAYPNR      ?= /usr/local/bin/laypnr
 OPENROAD    ?= openroad
