@@ -28,7 +28,7 @@ FINISH_FILES    := flow/final_report.tcl
 ECO_FILES       := flow/eco.tcl
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
-        timing timing_repair timing_cts timing_route timing_eco def picture \
+        timing timing_repair timing_cts timing_route timing_eco def picture doc_picture \
         check check_floorplan check_vt versions clean
 all: final check
 
@@ -196,6 +196,10 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 
 $(BUILD)/final.png: $(FINAL)/cpmd.def flow/picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_ROUTED=1 $(call run_viewer,flow/picture.tcl)
+
+# The committed picture of the README, made smaller with ImageMagick
+doc_picture: $(BUILD)/final.png
+	convert $< -resize 640x -colors 256 PNG8:doc/images/cpmd_routed.png
 
 # Timing in the functional mode, by the committed constraints, after
 # detailed placement, after the setup repair and after the clock tree
