@@ -230,14 +230,16 @@ module cpmd_tb;
     if (core_checks && apb_checks && $realtime != core_rise_time && $realtime != pclk_rise_time)
       fail($sformatf("scan_out changed at %0.3f ns, away from every clock edge", $realtime / 1ns));
 
+  // While scan_en is high the stitched port flops shift chain data, so
+  // the count of reset edges starts again once the shift ends.
   always @(posedge core_clk) begin
-    if (core_rst_n !== 1'b1) core_reset_edges <= core_reset_edges + 1;
-    else                     core_reset_edges <= 0;
+    if (core_rst_n !== 1'b1 && scan_en !== 1'b1) core_reset_edges <= core_reset_edges + 1;
+    else                                         core_reset_edges <= 0;
   end
 
   always @(posedge pclk) begin
-    if (presetn !== 1'b1) apb_reset_edges <= apb_reset_edges + 1;
-    else                  apb_reset_edges <= 0;
+    if (presetn !== 1'b1 && scan_en !== 1'b1) apb_reset_edges <= apb_reset_edges + 1;
+    else                                      apb_reset_edges <= 0;
   end
 
   bit core_fall_noted = 1'b1;
