@@ -586,9 +586,9 @@ registers are placed at the east edge.
 =========================
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1
-and M2 rails, M5 and M6 straps, M7 straps (0.544 um wide at a 21.6 um
-pitch), and an M8 and M9 mesh with the block's supply pins on M9. The memories connect through
-the M5 straps over them. Static IR drop is at most 3% of the supply on
+and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps (0.544 um
+wide) and an M8 and M9 mesh at a 10.8 um pitch, with the block's supply
+pins on M9. The memories connect through the M5 straps over them. Static IR drop is at most 3% of the supply on
 each rail, with 2 mW for each memory (an estimate). SLVT cells are at
 most 35% of all cells. Flops and clock buffers use LVT or RVT.
 
