@@ -37,7 +37,8 @@ placement or timing.
 Figure                             r1 and r2
 =================================  ===================================
 synthesized cells                  141,920
-placed cells (without fill)        157,947 with 7,254 taps
+placed cells                       157,947, and 7,254 taps and fill
+cell area                          23,647 um2 without taps
 core                               298.0 x 235.2 um, width/height 1.27
 utilization                        56% at the floorplan, 69.4% final
 SLVT share                         17.5% of cells

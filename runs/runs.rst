@@ -13,10 +13,10 @@ Each run that decided something is listed in the following table, with
 its record named in the last column. Setup timing is the functional
 mode at SS with 5% derates and 22 ps setup uncertainty (ideal clocks
 before the clock tree, extracted parasitics after routing), and hold
-after routing is the functional mode at FF. Overflow is the count of
-global-route edges over capacity in the engine bands after the last
-round. Area is the standard-cell area of the stage, without the
-memories and fill. The records are in ``runs/``, named after
+after routing is the functional mode at FF. Overflow is the
+global-route overflow, in tracks over capacity, in the two engine bands
+after the last round. Area is the standard-cell area of the stage,
+without the memories, taps and fill. The records are in ``runs/``, named after
 their titles.
 
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
@@ -26,8 +26,15 @@ Run    Commit   Stage reached        WNS (ps)  TNS (ns)  Hold      Overflow  DRC
 p1     3b57438  detailed placement   -98.0     -7.83     +18.5     not run   n/a    see record  first placement
 p1r    3b57438  setup repair after   -39.7     -1.20     +18.7     not run   n/a    see record  first placement
                 placement
-r1     7fbd2b2  GDS after the ECO    +2.5      0.00      +7.4      79        0      23,859      first route to GDS
+r1     7fbd2b2  GDS after the ECO    +2.5      0.00      +7.4      79        0      23,647      first route to GDS
 s1     7fbd2b2  whole sign-off of    see       see       see       n/a       n/a    n/a         first route to GDS
                 r1, stopped in DRC   record    record    record
-r2     f4a0ca3  GDS after the ECO    +2.5      0.00      +7.4      79        0      23,859      first route to GDS
+r2     f4a0ca3  GDS after the ECO    +2.5      0.00      +7.4      79        0      23,647      first route to GDS
+r3     2d892a4  detailed route,      -1.8      -0.01     +10.8     40        0      not read    lower placement density
+                density 0.56
+s2     f4a0ca3  whole sign-off of    +3.7      0.00      +5.5      n/a       0      23,647      whole sign-off and fixes
+                r2: FAIL (gatesim,
+                ir)
+r4     fba3d20  GDS after the ECO,   +10.5     0.00      +13.2     70        0      not read    whole sign-off and fixes
+                grid at 10.8 um
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
