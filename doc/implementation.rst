@@ -300,9 +300,9 @@ M1, M2   rails         0.018                 0.54     each other, M5
 M5       straps        0.12        0.072     5.4      M4 pins of memories,
                                                       M6
 M6       straps        0.288       0.096     5.4      M7, cut pitch 0.078
-M7       straps        0.544       0.544     21.6     M8
-M8       mesh          1.6         1.6       21.6     M9, cut pitch 0.114
-M9       mesh, pins    1.6         1.6       21.6
+M7       straps        0.544       0.544     10.8     M8
+M8       mesh          1.6         1.6       10.8     M9, cut pitch 0.114
+M9       mesh, pins    1.6         1.6       10.8
 =======  ============  ==========  ========  =======  ======================
 
 The memories' supply pins are M4 bars across the whole macro, and the
