@@ -37,4 +37,8 @@ s2     f4a0ca3  whole sign-off of    +3.7      0.00      +5.5      n/a       0  
                 ir)
 r4     fba3d20  GDS after the ECO,   +10.5     0.00      +13.2     70        0      not read    whole sign-off and fixes
                 grid at 10.8 um
+r4c    fba3d20  sign-off of r4:      +13.6     0.00      +11.1     n/a       0      not read    whole sign-off and fixes
+                ir, drc, slack,
+                electrical, grid,
+                lvs all pass
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================

@@ -107,14 +107,35 @@ Figure                             r2               r4
 setup WNS, func, SS (gate)         +2.5 ps          +8.9 ps
 hold WNS, func, FF (gate)          +7.4 ps          +13.2 ps
 flow's own worst drop, SS          79 mV            54 mV
-static drop VSS, sign-off          3.12%            see r4c
+static drop VDD / VSS, sign-off    2.55% / 3.12%    1.09% / 1.21%
 global-route overflow, last        21 / 58          21 / 49
 round, north / south
 router violations                  0                0
 SLVT share                         17.5%            17.2%
 =================================  ===============  ===============
 
-4 Not checked
+4 Run r4c
+=========
+
+Every check of r4c passed, as listed below. Its slack figures are the
+worst over both modes and the three corners.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+           VDD over its 28 pin shapes on M9; VSS over its 28 pin shapes on M9
+   PASS  drc          3 of 3 items passed
+   figures: period_ns=0.741 setup_slack_ns=0.013633 hold_slack_ns=0.01106
+
+The worst drop fell to 1.09% on VDD and 1.21% on VSS, and the worst
+setup and hold slack over modes and corners rose to +13.6 ps and
++11.1 ps.
+
+5 Not checked
 =============
 
 Run r4c covers only the checks named in section 1. The whole sign-off
