@@ -707,9 +707,9 @@ read only for their form.
 14.2 Results
 ------------
 
-The results on the databases of the current netlist (commit 7fbd2b2),
-which the flow wrote through the final report, are given in the
-following table. Both are timed with the same extraction rules, so
+The results on the databases of run r1 (commit 7fbd2b2), which the
+flow wrote through the final report, are given in the following
+table. Both are timed with the same extraction rules, so
 their slacks agree.
 
 =====================  ==============================  ==============================
@@ -733,9 +733,11 @@ In ``5_route.odb`` the supply pins of 1,112 cells are on no net: the
 1,016 buffers of the scan-enable tree (6), the 26 scan port buffers
 and the 70 buffers of the memory clock chains (8.2). The hooks that
 add them do not connect their supply pins, and the final report's
-supply connection does, so ``6_final.odb`` passes. Since ``ci-flow``
-ends after detailed routing, the gate fails in CI until those pins
-are connected before routing.
+supply connection does, so ``6_final.odb`` passes. The hooks now
+connect their own cells (commit f4a0ca3). On ``5_route.odb`` of run r4
+the gate passed all 11 checks, with setup at +8.9 ps and hold at
++13.2 ps in the functional mode, and so did the CI run at commit
+475be6d.
 
 Each session takes 20 to 30 s, and the layout checks a few seconds
 ahead of them. Note that ``cpmd:slack`` is still listed although

@@ -98,8 +98,8 @@ certificate of the proof accepted by the checker's own proof checker.
 3.2 Results
 -----------
 
-The results on each netlist are given in the following table. The time
-is that of the proof alone. The second synthesis run took 46 s once,
+The results on each netlist of run r1 (commit 7fbd2b2) are given in
+the following table. The time is that of the proof alone. The second synthesis run took 46 s once,
 and writing the netlist from the final DEF took 6 s.
 
 =============================  ===================  ===========
@@ -109,6 +109,9 @@ synthesized (``cpmd.v``)       equivalent, exit 0   137 s
 clock tree (``4_cts.odb``)     equivalent, exit 0   146 s
 final (``final/cpmd.def``)     equivalent, exit 0   126 s
 =============================  ===================  ===========
+
+The CI run at commit 475be6d proved the routed netlist
+(``5_route.odb``) of its own flow equal to the RTL in 136 s.
 
 3.3 Bad input
 -------------
@@ -177,8 +180,8 @@ least 201 on each chain. A chain passes with no mismatch.
 4.3 Results
 -----------
 
-The results are given in the following table. The time covers the
-trace (about 20 s), the build (about 20 s) and the shift (1 s). The
+The results on run r1 are given in the following table. The time
+covers the trace (about 20 s), the build (about 20 s) and the shift (1 s). The
 program is built again only when one of its sources changes, and a
 run on the same netlist took 21 s.
 
@@ -188,6 +191,9 @@ Netlist                     Result                              Time
 placed (``3_place.odb``)    16 chains pass, 27,790 scan flops   41 s
 final (``final/cpmd.def``)  16 chains pass, 27,790 scan flops   43 s
 ==========================  ==================================  ========
+
+In the CI run at commit 475be6d all 16 chains of ``5_route.odb`` passed
+in 43 s.
 
 The chains are those of the stitching: 15 on ``core_clk`` with 1,841
 or 1,842 flops and chain 15 on ``pclk`` with 166 flops. The six flops
@@ -257,7 +263,8 @@ is an error as well.
 5.2 Results
 -----------
 
-The results are given in the following table.
+The results on run r1 are given in the following table. The CI run at
+commit 475be6d passed on the RTL and on ``5_route.odb``.
 
 ==========================  =============================================  ========
 Design                      Result                                         Time
