@@ -159,7 +159,9 @@ unknown values      ``smp_ready``, ``dec_tx_valid``, ``dec_rx_credit``,
                     ``apb_pready``
 resets              the four core handshake outputs low from the third
                     ``core_clk`` edge of a core reset, ``apb_pready`` and
-                    ``irq`` low from the third ``pclk`` edge of an APB reset
+                    ``irq`` low from the third ``pclk`` edge of an APB reset,
+                    edges counted from the end of a shift (``scan_en``
+                    high), in which stitched port flops carry chain data
 APB transfers       ``apb_pslverr`` high exactly for unmapped addresses, no
                     wait state except on a ``CONFIG`` write and on the first
                     transfer after an APB reset, and at least two on a
