@@ -41,4 +41,8 @@ r4c    fba3d20  sign-off of r4:      +13.6     0.00      +11.1     n/a       0  
                 ir, drc, slack,
                 electrical, grid,
                 lvs all pass
+r4d    fba3d20  sign-off of r4:      n/a       n/a       n/a       n/a       n/a    n/a         whole sign-off and fixes
+                logic, gate-level
+                and layout checks,
+                see record
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
