@@ -243,8 +243,8 @@ check: check_floorplan check_vt
 
 CHECK_DEF ?= $(BUILD)/3_place.def
 
-check_floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(abspath $<) \
+check_floorplan: $(CHECK_DEF) $(SYNTH)/cpmd.v
+	CHECK_DEF=$(abspath $<) CHECK_NETLIST=$(abspath $(SYNTH)/cpmd.v) \
 	  $(call run_viewer,scripts/check_floorplan.tcl)
 
 check_vt: $(CHECK_DEF)

@@ -199,22 +199,33 @@ rest of the block, total    26,900    20,000
 4.1 Outline
 -----------
 
-The core is sized at 56% utilization, counting standard cells and
-memories, from the synthesized netlist, with a height of 0.79 of the
-width. For the 40,325 um2 of instances of the current netlist,
+The outline was sized when the RTL was frozen and is fixed from then
+on. The core holds 56% of the frozen netlist, counting standard cells
+and memories, with a height of about 0.79 of the width. For the
+39,280 um2 of instances of that netlist,
 
-    40,325 / 0.56 = 71,966 um2, a core of 301.9 by 238.4 um,
+    39,280 / 0.5605 = 70,074 um2, a core of 298.0 by 235.2 um,
 
 whose width-to-height ratio is 1.27. The die adds a margin of 1.08 um,
-four rows, on every side. The ratio leaves room for the stack pair
-between the sample memories and the east column (4.2): the widths
-along the north edge add up to
+four rows, on every side, for a die of 300.1 by 237.6 um (71,299 um2).
+The flow settings give both boxes as coordinates, in the following
+table, so that no later netlist, repair or ECO can move them. The
+floorplan check holds the DEF to them and reads the starting
+utilization of the synthesized netlist against 56%.
+
+=======  ======================================  ===============
+Box      Lower left to upper right (um)          Size (um)
+=======  ======================================  ===============
+die      (0, 0) to (300.133, 237.559)            300.1 x 237.6
+core     (1.080, 1.080) to (299.052, 236.250)    298.0 x 235.2
+=======  ======================================  ===============
+
+The ratio leaves room for the stack pair between the sample memories
+and the east column (4.2): the widths along the north edge add up to
 
     3 x 16.72 + 24 + 30 + (2 x 33.25 + 24) + 30 + 33.25 = 257.9 um,
 
-which the core exceeds by 44 um. The outline follows the netlist until
-the RTL is frozen, and the coordinates below are those of the current
-netlist.
+which the core exceeds by 40 um.
 
 4.2 Memories
 ------------
@@ -615,15 +626,18 @@ whichever is larger.
 =========
 
 Two checks of the project's own hold each placed layout to this
-document. The floorplan check reads the placed DEF and the flow
-settings, and the Vt check reads a netlist or a DEF. Their rules are
+document. The floorplan check reads the placed DEF, the synthesized
+netlist and the flow settings, and the Vt check reads a netlist or a DEF. Their rules are
 listed in the following table.
 
 ====================  ==================================================
 Rule                  Bound
 ====================  ==================================================
 aspect                core width over height from 1.0 to 1.4
-utilization           outline from 56%, placed from 50% to 72%
+outline               die and core at the coordinates of 4.1, die at
+                      most 71,300 um2
+utilization           synthesized netlist 56% +- 0.5% of the core,
+                      placed from 50% to 72%
 memories              16, fixed inside the core, each with a halo,
                       upright or mirrored
 pin edges             24 um clear in front, no memory back within 30 um

@@ -39,9 +39,11 @@ export SKIP_REPORT_METRICS = 1
 # Floorplan
 # --------------------------------------------------------------------
 
-export CORE_UTILIZATION      = 56
-export CORE_ASPECT_RATIO     = 0.79
-export CORE_MARGIN           = 1.08
+# The outline is fixed at the RTL freeze: 56% starting utilization of
+# the frozen netlist, a height of 0.79 of the width and a margin of
+# 1.08 um. Later netlists, repairs and ECOs never move it.
+export DIE_AREA              = 0 0 300.133 237.559
+export CORE_AREA             = 1.080 1.080 299.052 236.250
 
 export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)dont_use.tcl
 export FOOTPRINT_TCL         = $(FLOW_DIR)pins.tcl
@@ -50,6 +52,7 @@ export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)macros.tcl
 export PDN_TCL               = $(FLOW_DIR)pdn.tcl
 
 export MACRO_PLACE_HALO      = 2 2
+export DENSITY_SCREENS      ?=
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 
@@ -77,6 +80,7 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)port_flops.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
+export GLOBAL_PLACEMENT_ARGS ?=
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT       = 100

@@ -84,4 +84,12 @@ foreach channel [dict get $plan channels] {
   create_blockage -region [list [expr {$cx0 + $::plan_halo}] $cy0 [expr {$cx1 - $::plan_halo}] $cy1] -soft
 }
 
+# Density screens cap the cells over the strips where the engines'
+# arrays meet their reductions, whose buses otherwise overflow the
+# horizontal layers there.
+foreach {sx0 sy0 sx1 sy1 percent} $::env(DENSITY_SCREENS) {
+  create_blockage -region [list $sx0 $sy0 $sx1 $sy1] -max_density $percent
+  utl::info FLW 915 "macros: density screen $sx0 $sy0 $sx1 $sy1 at $percent%"
+}
+
 utl::info FLW 914 "macros: $placed memories placed"

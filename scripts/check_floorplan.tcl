@@ -9,6 +9,9 @@ set def_file $::env(CHECK_DEF)
 set limits {
   utilization_min 50.0
   utilization_max 72.0
+  start_util      56.0
+  start_spread    0.5
+  die_area_max    71300
   aspect_min      1.0
   aspect_max      1.4
   channel         24.0
@@ -80,8 +83,40 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
 rule utilization [expr {$utilization >= [dict get $limits utilization_min] && $utilization <= [dict get $limits utilization_max]}] \
   [format "%.1f%% placed (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
-rule outline_util [expr {[dict get $settings CORE_UTILIZATION] == 56}] \
-  "outline sized at [dict get $settings CORE_UTILIZATION]% of the synthesized netlist"
+# Fixed outline against the floorplan settings
+set die [$block getDieArea]
+set die_box  [format "%.3f %.3f %.3f %.3f" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_box [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set die_set  [format "%.3f %.3f %.3f %.3f" {*}[dict get $settings DIE_AREA]]
+set core_set [format "%.3f %.3f %.3f %.3f" {*}[dict get $settings CORE_AREA]]
+rule die_fixed [expr {$die_box eq $die_set}] "die $die_box um, set $die_set"
+rule core_fixed [expr {$core_box eq $core_set}] "core $core_box um, set $core_set"
+set die_area [expr {[um [expr {[$die xMax] - [$die xMin]}]] * [um [expr {[$die yMax] - [$die yMin]}]]}]
+rule die_area [expr {$die_area <= [dict get $limits die_area_max]}] \
+  [format "die %.1f um2, at most %.0f" $die_area [dict get $limits die_area_max]]
+
+# Starting utilization of the synthesized netlist in the fixed core
+set netlist_area 0.0
+set netlist_cells 0
+set unknown {}
+set netlist [open $::env(CHECK_NETLIST)]
+while {[gets $netlist line] >= 0} {
+  if {[regexp {^\s+([A-Za-z_][A-Za-z0-9_]*)\s+\S+\s+\($} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      lappend unknown $master_name
+      continue
+    }
+    set netlist_area [expr {$netlist_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr netlist_cells
+  }
+}
+close $netlist
+set start_util [expr {100.0 * $netlist_area / ($width * $height)}]
+rule netlist_read [expr {$netlist_cells > 0 && ![llength $unknown]}] \
+  "$netlist_cells instances read from the synthesized netlist, [llength $unknown] of unknown masters [lrange $unknown 0 2]"
+rule start_util [expr {abs($start_util - [dict get $limits start_util]) <= [dict get $limits start_spread]}] \
+  [format "%.2f%% starting utilization (%.0f um2), outline sized at %.0f%%" $start_util $netlist_area [dict get $limits start_util]]
 
 # --------------------------------------------------------------------
 # Macros

@@ -82,3 +82,11 @@ max    = 608
 [[goal]]
 figure = "bench_codeword_cycles"
 max    = 7680
+
+# --------------------------------------------------------------------
+# Outline, fixed at RTL freeze (56% starting utilization)
+# --------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 71300
