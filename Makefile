@@ -201,6 +201,33 @@ $(BUILD)/final.png: $(FINAL)/cpmd.def flow/picture.tcl
 doc_picture: $(BUILD)/final.png
 	convert $< -resize 640x -colors 256 PNG8:doc/images/cpmd_routed.png
 
+# Cells coloured by unit, alone or under the overflow edges of one
+# global-route round with a count of cells by unit in the hot boxes.
+# UNIT_DEF may also name a placed DEF, CONGESTION_REPORT an earlier
+# round.
+UNIT_DEF          ?= $(FINAL)/cpmd.def
+CONGESTION_REPORT ?= $(REPORTS)/congestion.rpt
+HOT_BOXES         ?= 150,95,170,140
+CONGESTION_PNG    := $(BUILD)/$(notdir $(basename $(CONGESTION_REPORT))).png
+
+draw_units = python3 scripts/unit_picture.py --lef $(CELL_LEFS) $(SRAM_LEFS)
+
+.PHONY: unit_picture congestion_picture doc_unit_picture
+unit_picture: $(BUILD)/units.png
+congestion_picture: $(CONGESTION_PNG)
+
+$(BUILD)/units.png: $(UNIT_DEF) scripts/unit_picture.py
+	mkdir -p $(dir $@)
+	$(draw_units) --png $@ $<
+
+$(CONGESTION_PNG): $(UNIT_DEF) $(CONGESTION_REPORT) scripts/unit_picture.py
+	mkdir -p $(dir $@)
+	$(draw_units) --congestion $(CONGESTION_REPORT) $(foreach box,$(HOT_BOXES),--box $(box)) \
+	  --table $(basename $@)_units.txt --png $@ $<
+
+doc_unit_picture: $(UNIT_DEF) scripts/unit_picture.py
+	$(draw_units) --png doc/images/cpmd_units.png $<
+
 # Timing in the functional mode, by the committed constraints, after
 # detailed placement, after the setup repair and after the clock tree
 timing: $(BUILD)/timing/3_place/summary.txt

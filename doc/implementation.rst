@@ -297,6 +297,27 @@ through at most one buffer or inverter, are placed on the free sites
 nearest their pins and held there. After global placement they are
 released to the detailed placer, which moves them little.
 
+4.5 Placement by unit
+---------------------
+
+In run r4 (Figure 1), samples are read from the west sample memories
+by the sample holds and front ends, and each band's forward branch
+metrics and forward recursion stand in its east quarter, beside the
+boundary memory. The backward branch metrics, backward recursion and
+reduction fill the middle of the band, inward of the stack pair, and
+the two backward recursions meet at x 150 to 190 um. The exchange
+unit's receive link is at the east pins, while its transmit lanes were
+placed west of the centre, next to the front ends.
+
+.. figure:: images/cpmd_units.png
+   :width: 100%
+
+   Figure 1. Standard cells of run r4 (final DEF) coloured by unit,
+   engine 0 in the full shade and engine 1 in the light one. Fill,
+   decap and tap cells are left out. Synthesis names only flops and
+   kept instances by hierarchy, so every other cell is given the unit
+   of most of its neighbours. Made by ``make doc_unit_picture``.
+
 5 Power grid
 ============
 
