@@ -148,23 +148,74 @@ $(FINAL)/cpmd.gds: $(FINAL)/cpmd.def $(FINAL)/klayout.lyt
 # Hand-off views
 # --------------------------------------------------------------------
 
-# Each Liberty view is written in a session of its own corner, from
-# the constraints without their driving cells, which name the slow
-# library and would add the clock port's driver to every arc.
-views: final $(VIEWS)/cpmd.lef $(VIEWS)/cpmd_slow.lib $(VIEWS)/cpmd_fast.lib
+# Views committed under views/, which sign-off holds equal to these
+VIEW_FILES   := cpmd.lef cpmd_slow.lib cpmd_fast.lib cpmd_func.sdc cpmd_shift.sdc
+VIEW_SCRIPTS := flow/views.tcl tools/tools.mk
 
-$(VIEWS)/cpmd.lef: $(ECO)/cpmd.odb $(FINAL)/cpmd.gds flow/views.tcl $(SDC_FILES)
+# Extraction corner of each Liberty corner
+VIEW_SPEF_slow := cpmd_rcmax.spef
+VIEW_SPEF_fast := cpmd_rcmin.spef
+
+# Ports of the comparison between the models and the flat block, each
+# with its clock
+COMPARE_PORTS := smp_valid core_clk smp_ready core_clk dec_rx_valid core_clk \
+                 dec_tx_valid core_clk apb_psel pclk apb_prdata[0] pclk irq pclk
+
+.PHONY: views_update
+views: final $(VIEWS)/cpmd.gds $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/cpmd_compare.rst
+
+$(VIEWS)/cpmd.gds: $(FINAL)/cpmd.gds
 	mkdir -p $(VIEWS)
-	cp $(FINAL)/cpmd.gds $(FINAL)/cpmd.v $(FINAL)/cpmd.spef $(VIEWS)/
-	VIEW_KIND=abstract VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
-	  VIEW_SDC=$(abspath $(FUNC_SDC)) VIEW_LIBS="$(LIBS_slow)" \
-	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/abstract.log 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	cp $< $@
 
-$(VIEWS)/cpmd_%.lib: $(VIEWS)/cpmd.lef flow/views.tcl
-	VIEW_KIND=liberty VIEW_CORNER=$* VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
-	  VIEW_SDC=$(abspath $(VIEWS))/cpmd_undriven.sdc VIEW_SPEF=$(abspath $(VIEWS))/cpmd.spef \
+$(VIEWS)/cpmd.lef $(VIEWS)/cpmd.v $(VIEWS)/cpmd_rcmax.spef $(VIEWS)/cpmd_rcmin.spef &: \
+    $(ECO)/cpmd.odb $(VIEW_SCRIPTS)
+	mkdir -p $(VIEWS)
+	VIEW_STEP=layout VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
+	  VIEW_LIBS="$(LIBS_slow)" \
+	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/layout.log 2>&1 || { tail -20 $(VIEWS)/layout.log; exit 1; }
+
+# Constraints of each mode as read on the routed block, port budgets
+# counted from its mean clock arrival, with a copy without drivers
+$(VIEWS)/cpmd_%.sdc: constraints/cpmd_%.sdc $(SDC_FILES) $(VIEWS)/cpmd_rcmax.spef
+	VIEW_STEP=sdc VIEW_MODE=$* VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
+	  VIEW_SDC=$(abspath $<) VIEW_SLOW_LIBS="$(LIBS_slow)" VIEW_FAST_LIBS="$(LIBS_fast)" \
+	  VIEW_SPEF_MAX=$(abspath $(VIEWS))/cpmd_rcmax.spef VIEW_SPEF_MIN=$(abspath $(VIEWS))/cpmd_rcmin.spef \
+	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/sdc_$*.log; exit 1; }
+
+# Liberty of the functional mode, one corner a session
+$(VIEWS)/cpmd_%.lib: $(VIEWS)/cpmd_func.sdc $(VIEWS)/cpmd_rcmax.spef
+	VIEW_STEP=liberty VIEW_CORNER=$* VIEW_DIR=$(abspath $(VIEWS)) VIEW_DB=$(abspath $(ECO))/cpmd.odb \
+	  VIEW_SDC=$(abspath $(VIEWS))/cpmd_func_undriven.sdc VIEW_SPEF=$(abspath $(VIEWS))/$(VIEW_SPEF_$*) \
 	  VIEW_LIBS="$(LIBS_$*)" \
 	  $(call run_layout_tcl,flow/views.tcl) > $(VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(VIEWS)/liberty_$*.log; exit 1; }
+
+# Port timing of the flat block and of each model read by a parent,
+# at the same corner
+compare_env = COMPARE_PORTS="$(COMPARE_PORTS)" COMPARE_NETLIST=$(abspath $(VIEWS))/cpmd.v \
+              COMPARE_SDC=$(abspath $(VIEWS))/cpmd_func_undriven.sdc
+
+$(VIEWS)/compare_flat_%.tsv: $(VIEWS)/cpmd_%.lib flow/views_compare.tcl
+	COMPARE_SIDE=flat COMPARE_OUT=$(abspath $@) $(compare_env) \
+	  COMPARE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" COMPARE_LIBS="$(LIBS_$*)" \
+	  COMPARE_SPEF=$(abspath $(VIEWS))/$(VIEW_SPEF_$*) \
+	  $(call run_layout_tcl,flow/views_compare.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(VIEWS)/compare_model_%.tsv: $(VIEWS)/cpmd_%.lib flow/views_compare.tcl
+	COMPARE_SIDE=model COMPARE_OUT=$(abspath $@) $(compare_env) \
+	  COMPARE_LEFS="$(TECH_LEF) $(abspath $(VIEWS))/cpmd.lef" COMPARE_MODEL=$(abspath $<) \
+	  $(call run_layout_tcl,flow/views_compare.tcl) > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+
+$(VIEWS)/cpmd_compare.rst: $(foreach side,flat model,$(foreach corner,slow fast,$(VIEWS)/compare_$(side)_$(corner).tsv)) \
+    scripts/views_compare.py
+	python3 scripts/views_compare.py --dir $(VIEWS) --out $@
+	cat $@
+
+# The committed views take the built ones only on demand, so that
+# sign-off still compares the two.
+views_update: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
 
 # --------------------------------------------------------------------
 # Continuous integration
@@ -294,7 +345,7 @@ clean:
 SIGNOFF_JOBS ?= 2
 
 .PHONY: signoff check_final
-signoff: final check_final equiv scan_check reset_check
+signoff: final views check_final equiv scan_check reset_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) --out build/signoff/whole
 
 check_final:

@@ -156,3 +156,27 @@ reason = "no writable field lies above bit 4"
 what   = "unread_input"
 names  = ["smp_desc[31]"]
 reason = "descriptor bit 31 is reserved and ignored"
+
+# --------------------------------------------------------------------
+# Hand-off views, committed copies of make views
+# --------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cpmd.lef"
+built     = "build/cpmd/views/cpmd.lef"
+
+[[rebuilt]]
+committed = "views/cpmd_slow.lib"
+built     = "build/cpmd/views/cpmd_slow.lib"
+
+[[rebuilt]]
+committed = "views/cpmd_fast.lib"
+built     = "build/cpmd/views/cpmd_fast.lib"
+
+[[rebuilt]]
+committed = "views/cpmd_func.sdc"
+built     = "build/cpmd/views/cpmd_func.sdc"
+
+[[rebuilt]]
+committed = "views/cpmd_shift.sdc"
+built     = "build/cpmd/views/cpmd_shift.sdc"

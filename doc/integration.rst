@@ -1,0 +1,439 @@
+.. ====================================================================
+.. integration.rst  Hand-off views and integration rules of cpmd
+.. ====================================================================
+
+=================================
+Tomelloso-CPMD integration notes
+=================================
+
+Tomelloso-CPMD (``cpmd``) is the iterative multi-h CPM detector of the
+ground receiver, hardened flat in ASAP7 as one block at 1.35 GHz at
+the slow corner (SS, 0.63 V, 100 C). The chip places it as a hard
+macro from its LEF abstract and GDS, times it from its Liberty models
+or flat from its netlist and parasitics, and supplies it over its M9
+straps. The block's sign-off status is kept in the README.
+
+1 Key figures
+=============
+
+Every figure that a new layout can change is given in this section,
+and the later sections refer to it. Each figure names the run that
+made it. The runs are listed in the Tomelloso-CPMD run table. The
+views of r4 are the views that ``make views`` wrote from layout r4,
+and r4c and r4d are sign-off runs of that layout.
+
+====================================  ======================================  ============
+Figure                                Value                                   Run
+====================================  ======================================  ============
+outline                               300.133 x 237.559 um (71,298 um2)       views of r4
+signal pins                           289, of which 120 south on M3, 100      views of r4
+                                      east on M4 and 69 west on M4
+pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of r4
+                                      um on M4, each touching the edge
+supply pins                           28 VDD and 28 VSS straps on M9,         views of r4
+                                      1.6 um wide, from y = 1.071 to
+                                      236.259 um
+first VSS strap                       x = 2.28 to 3.88 um                     views of r4
+first VDD strap                       x = 5.48 to 7.08 um                     views of r4
+last VDD strap                        x = 297.08 to 298.68 um                 views of r4
+mean clock arrival, ``core_clk``      367.0 ps at SS, 214.9 ps at FF          views of r4
+mean clock arrival, ``pclk``          109.1 ps at SS, 64.5 ps at FF           views of r4
+reference register, ``core_clk``      ``g_engine[0].u_engine.u_reduction.     views of r4
+                                      half_sum_3[3][0][11]$_DFF_P_``
+reference register, ``pclk``          ``u_control.u_apb_regs.                 views of r4
+                                      count_copy[49]$_DFFE_PP_``
+setup slack, worst mode and corner    +13.6 ps                                r4c
+hold slack, worst mode and corner     +11.1 ps                                r4c
+static IR drop                        1.09% on VDD, 1.21% on VSS of 0.7 V     r4c
+share of the 3% drop limit            36% on VDD, 40% on VSS                  r4c
+power at TT, sustained workload       239 mW, with 2 mW for each memory       r4d
+scan chain lengths                    1,841 or 1,842 flops on each            r4
+                                      ``core_clk`` chain, 166 on ``pclk``
+model against flat, largest gap       0.9 ps                                  views of r4
+====================================  ======================================  ============
+
+The pins lie in the groups given in the following table, each with the
+span of its pin centres along its edge. The LEF gives every pin's
+shape.
+
+=========  =====  ===========================================  =====  ===================
+Edge       Layer  Ports                                        Pins   Span (um)
+=========  =====  ===========================================  =====  ===================
+west       M4     ``smp_desc``, ``smp_chan``                   34     y = 88.1 to 104.9
+west       M4     ``smp_data``, ``smp_valid``, ``smp_ready``,  35     y = 140.9 to 149.0
+                  ``smp_first``
+east       M4     ``dec_tx_*``, ``dec_rx_credit``              52     y = 99.1 to 110.4
+east       M4     ``dec_tx_credit``, ``dec_stop_*``,           7      y = 112.1 to 114.6
+                  ``dec_rx_valid``, ``dec_rx_slot``,
+                  ``dec_peer_up``, ``dec_link_up``
+east       M4     ``dec_rx_data``                              41     y = 133.5 to 137.3
+south      M3     ``core_clk``                                 1      x = 219.0
+south      M3     ``apb_paddr``, ``apb_pwdata``,               45     x = 219.1 to 261.5
+                  ``apb_penable``
+south      M3     ``scan_out``                                 16     x = 223.7 to 225.4
+south      M3     ``scan_en``, ``scan_in``, ``test_mode``,     19     x = 253.3 to 258.7
+                  ``core_rst_n``
+south      M3     ``presetn``                                  1      x = 256.7
+south      M3     ``apb_prdata``, ``apb_psel``,                37     x = 255.9 to 262.8
+                  ``apb_pready``, ``apb_pslverr``,
+                  ``apb_pwrite``, ``irq``
+south      M3     ``pclk``                                     1      x = 261.8
+=========  =====  ===========================================  =====  ===================
+
+Each Liberty model was read back by a parent and its port timing
+compared with the flat block's own at the same corner, as section 9.2
+describes. The following table gives the result.
+
+=================  ============  =========================  =======  ========  ====  =======  ========  ====
+Port               Clock         Figure                     SS flat  SS model  Diff  FF flat  FF model  Diff
+=================  ============  =========================  =======  ========  ====  =======  ========  ====
+``smp_valid``      ``core_clk``  setup                      -141.0   -141.0    +0.0  -112.5   -112.5    +0.0
+``smp_valid``      ``core_clk``  hold                       234.2    234.2     +0.0  164.4    164.4     +0.0
+``smp_ready``      ``core_clk``  clock to output, latest    590.0    590.9     +0.9  324.1    324.2     +0.1
+``smp_ready``      ``core_clk``  clock to output, earliest  500.5    500.4     -0.1  281.5    281.5     +0.0
+``dec_rx_valid``   ``core_clk``  setup                      -166.3   -166.3    +0.0  -114.8   -114.8    +0.0
+``dec_rx_valid``   ``core_clk``  hold                       259.7    259.7     +0.0  168.0    168.0     +0.0
+``dec_tx_valid``   ``core_clk``  clock to output, latest    522.5    522.8     +0.3  296.1    296.2     +0.1
+``dec_tx_valid``   ``core_clk``  clock to output, earliest  447.0    446.8     -0.2  257.9    257.7     -0.2
+``apb_psel``       ``pclk``      setup                      520.3    520.3     +0.0  237.7    237.7     +0.0
+``apb_psel``       ``pclk``      hold                       -8.1     -8.1      +0.0  10.3     10.3      +0.0
+``apb_prdata[0]``  ``pclk``      clock to output, latest    294.9    295.1     +0.2  150.9    151.0     +0.1
+``apb_prdata[0]``  ``pclk``      clock to output, earliest  248.3    248.2     -0.1  130.3    130.3     +0.0
+``irq``            ``pclk``      clock to output, latest    296.4    296.5     +0.1  152.1    152.0     -0.1
+``irq``            ``pclk``      clock to output, earliest  248.4    248.2     -0.2  131.7    131.7     +0.0
+=================  ============  =========================  =======  ========  ====  =======  ========  ====
+
+Times are in ps and count from the clock edge at the block's clock
+pin, with the parent's 5% derates on the model's arcs.
+
+2 Outline, pins and layers
+==========================
+
+The block is a rectangle with its origin at the lower left corner. The
+sample ports are on the west edge, the decoder link ports on the east
+edge, and the APB, interrupt, clock, reset and scan ports on the south
+edge, as section 1 lists them. Every pin is a small shape on the
+block's edge, M3 on the south edge and M4 on the east and west edges.
+The chip routes to them from outside the outline.
+
+Signals inside the block route on M1 to M7. M8 and M9 carry the
+block's power mesh and nothing else, and are held for power over the
+whole block. The LEF abstract obstructs every layer from M1 to M9, and
+the threshold-voltage layers, over the whole outline, so the chip
+routes no wire across the block. The supply pins on M9 lie inside the
+M9 obstruction. A chip tool must read them as pins of the block, which
+is the usual reading of such an abstract.
+
+3 Supply
+========
+
+3.1 Pins and grid
+-----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins
+are the vertical M9 straps of the block's mesh, which run the height
+of the core. The straps of both nets alternate at a pitch of 10.8 um,
+with 1.6 um between a VSS strap and the next VDD strap, so that one
+strap of each net stands in every 10.8 um. Section 1 gives their
+positions. The mesh is laid out by the flow's grid settings as listed
+in the following table.
+
+=====  ===========  ==========  ==========  ============  ============
+Layer  Direction    Width (um)  Pitch (um)  Offset (um)   Role
+=====  ===========  ==========  ==========  ============  ============
+M1     horizontal   0.018       0.54        0             rails
+M2     horizontal   0.018       0.54        0             rails
+M5     vertical     0.12        5.4         0.300         straps
+M6     horizontal   0.288       5.4         0.513         straps
+M7     vertical     0.544       10.8        2.0           straps
+M8     horizontal   1.6         10.8        2.0           mesh
+M9     vertical     1.6         10.8        2.0           mesh, pins
+=====  ===========  ==========  ==========  ============  ============
+
+The offsets are those of the grid settings, and section 1 gives the
+resulting pin positions in the block's own coordinates. The memories'
+supply pins are M4 bars, joined by the M5 straps that run over them.
+
+The chip's grid meets the block from above. Horizontal straps of the
+chip on the kit's Pad layer cross the block's M9 straps and join them
+with V9 vias, at least one crossing on every strap of each net. A chip
+grid that stays on M9 must continue the block's straps at the same
+positions, because the rest of M9 is obstructed. The drop of section
+3.2 was computed with each net fed over the whole of its 28 M9 pin
+shapes, so the chip should feed every strap at several points along
+its height.
+
+3.2 Drop
+--------
+
+The sign-off limits the static drop on each rail to 3% of the supply
+at TT on the sustained workload. The block alone takes the share of
+that limit given in section 1, fed over its M9 pins. The chip's own
+drop down to those pins adds to it, and the two together must stay
+within the chip's limit. The drop rests on the memories' estimated
+power (section 7).
+
+4 Clocks and port timing
+========================
+
+4.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other, as listed in the
+following table. Each enters at its port and is buffered by the
+block's own clock tree, whose insertion delay lies inside the block.
+
+============  ==========  ===========  ======================================
+Clock         ``func``    ``shift``    Domain
+============  ==========  ===========  ======================================
+``core_clk``  741 ps      10 ns        sample writer, engines, decoder links
+``pclk``      10 ns       10 ns        APB registers, interrupt
+============  ==========  ===========  ======================================
+
+Both clocks carry 22 ps of setup and 8 ps of hold uncertainty, and the
+block was closed with 5% early and late derates on cells and nets and
+10% on the memories. The chip drives each clock port with a
+``BUFx8_ASAP7_75t_R`` or a stronger driver.
+
+4.2 Port budgets
+----------------
+
+Every synchronous port is registered at its edge. The budgets of the
+ports, the external delays that the chip may spend, are given in the
+following table. The minimum external delay of every port is 0, so
+that each port keeps its hold check.
+
+====================  ============  ================  ===================
+Ports                 Clock         ``func``          ``shift``
+====================  ============  ================  ===================
+``smp_*``             ``core_clk``  296 ps in, out    296 ps in, out
+``dec_*``             ``core_clk``  482 ps in, out    482 ps in, out
+``apb_*``             ``pclk``      4 ns in, out      4 ns in, out
+``irq``               ``pclk``      4 ns out          4 ns out
+``scan_in[14:0]``,    ``core_clk``  222.3 ps          3 ns
+``scan_out[14:0]``
+``scan_in[15]``,      ``pclk``      3 ns              3 ns
+``scan_out[15]``
+====================  ============  ================  ===================
+
+A budget counts from the mean clock arrival at the block's registers,
+not from the clock edge at the pin. The block's constraints give each
+port delay a reference register whose clock arrival is nearest that
+mean at both SS and FF, so that the budget follows the block's clock
+tree. Section 1 gives the mean arrivals and the reference registers.
+A chip that holds the budgets must therefore deliver ``core_clk`` to
+the block's pin about one mean arrival ahead of the clock at the
+neighbours' registers, and ``pclk`` alike. Timed with the Liberty
+models, whose arcs count from the pin, such a chip then sees the port
+paths as the budgets assume, within the spread of the block's
+registers around the mean.
+
+The chip drives every other input with a ``BUFx4_ASAP7_75t_R`` or a
+stronger driver and loads every output with at most 10 fF, as the
+budgets assume.
+
+4.3 Resets and crossings
+------------------------
+
+``core_rst_n`` and ``presetn`` are asynchronous and active low. Each
+enters a two-stage synchronizer in its own domain, so the chip may
+assert and release them at any time. Their paths inside the block are
+bounded to one core period (741 ps in ``func``) and carry no hold
+check. The handshakes between ``core_clk`` and ``pclk`` lie inside the
+block and need nothing from the chip.
+
+5 Resets at the ports
+=====================
+
+A reset of one domain alone never resets the other. Only control
+registers have a reset, and the port output flops are cleared in the
+first cycle after the synchronizer. The behaviour at the ports is
+given in the following table.
+
+==============================  ==============================================
+Event                           Ports
+==============================  ==============================================
+core reset asserted             ``smp_ready``, ``dec_tx_valid``,
+                                ``dec_rx_credit`` and ``dec_link_up`` fall at
+                                the third ``core_clk`` edge after the port
+                                falls. ``dec_tx_data`` and the other beat
+                                fields are not reset and count only with
+                                ``dec_tx_valid``. The APB ports go on
+                                working, and the status registers stop
+                                changing.
+core reset released             ``smp_ready`` and ``dec_link_up`` stay low
+                                until the core has its configuration from
+                                the APB side. When the link comes up,
+                                ``dec_rx_credit`` pulses once for each of
+                                the 8 receive entries.
+APB reset asserted              ``apb_pready`` and ``irq`` fall at the third
+                                ``pclk`` edge after the port falls, and
+                                ``apb_pslverr`` one edge later. No transfer
+                                is accepted. ``apb_prdata`` is not reset and
+                                keeps its last value. The core ports go on
+                                working with the configuration that the core
+                                holds.
+APB reset released              ``apb_pready`` stays low until the block's
+                                reset configuration has been handed to the
+                                core, so no transfer completes before that.
+==============================  ==============================================
+
+With ``test_mode`` high, each reset port bypasses its synchronizer and
+drives the domain's reset directly.
+
+6 Test
+======
+
+The block has full scan with 16 chains, stitched by location. Every
+flop is a scan flop except the six reset synchronizer flops. The
+chains are listed in the following table.
+
+=========  ============  ===================  ====================
+Chains     Clock         Input                Output
+=========  ============  ===================  ====================
+0 to 14    ``core_clk``  ``scan_in[14:0]``    ``scan_out[14:0]``
+15         ``pclk``      ``scan_in[15]``      ``scan_out[15]``
+=========  ============  ===================  ====================
+
+Shift runs with ``test_mode`` and ``scan_en`` both high and both clocks
+at 10 ns, which the ``shift`` constraints time. Either pin high holds
+every clock gate open, and ``test_mode`` also bypasses the reset
+synchronizers. ``scan_en`` feeds a buffer tree over all scan flops from
+its port buffer. In functional use both pins must be held low. The
+scan flops have an inverting output, so a chain can invert its data
+along the way, and the pattern source must take each chain's polarity
+from the netlist.
+Section 1 gives the chain lengths. The outputs of the port flops shift
+chain data while ``scan_en`` is high, and have no functional value
+then.
+
+7 Memories
+==========
+
+The block holds 16 SRAM macros of the kit's example memories
+(``fakeram_256x128``, ``fakeram7_64x256``, ``fakeram7_128x64``). Their
+Liberty views have one typical table, which is used at every corner
+with 10% early and late derates, and their GDS cells are empty. The
+following figures therefore rest on estimates:
+
+- the timing of every path into and out of a memory at SS and FF, and
+  the models' arcs where such a path reaches a port
+- the power of the memories, taken as 2 mW each, and so the block's
+  power of section 1
+- the IR drop of section 3.2, which the memories' current draws
+- the block's GDS, in which the memories have no layout
+
+A chip that uses real memories must replace the memory cells in the
+GDS, and the block's timing, power and drop must be signed off again
+with the real views.
+
+8 Power
+=======
+
+The block's power at TT on the sustained workload, back-to-back frames
+on all four channels at 12 iterations, is given in section 1, with the
+memories' estimate included. The power has been computed at TT only.
+
+9 Views
+=======
+
+9.1 Files
+---------
+
+``make views`` writes the hand-off views from the routed and repaired
+database of the flow into ``build/cpmd/views``. The LEF, the two
+Liberty models and the two SDC files are also committed under
+``views/``, and the sign-off holds the committed copies equal to the
+freshly built ones. ``make views_update`` copies the built views over
+the committed ones. The committed views carry no date and no absolute
+path, so that two builds of one layout give the same files. Every
+view, how it is made and what it serves are given in the following
+table.
+
+====================  ==========================================  ==========  ==============
+File                  Made by                                     Mode        Corner
+====================  ==========================================  ==========  ==============
+``cpmd.gds``          the flow's stream-out of the final DEF,     all
+                      with the kit's cell layouts merged
+``cpmd.lef``          ``write_abstract_lef`` on the final         all
+                      database, every used layer obstructed
+``cpmd.v``            ``write_verilog`` on the final database,    all
+                      without fill, tap and decap cells
+``cpmd_rcmax.spef``   ``extract_parasitics`` with the kit's       all         max RC
+                      extraction rules
+``cpmd_rcmin.spef``   the same extraction, written again          all         min RC
+``cpmd_func.sdc``     the functional constraints read on the      ``func``    SS and FF
+                      routed block and written out
+``cpmd_shift.sdc``    the shift constraints, written out alike    ``shift``   SS and FF
+``cpmd_slow.lib``     ``write_timing_model`` in a session of its  ``func``    SS, max RC
+                      own corner
+``cpmd_fast.lib``     ``write_timing_model`` in a session of its  ``func``    FF, min RC
+                      own corner
+``cpmd_compare.rst``  the comparison of section 9.2               ``func``    SS and FF
+====================  ==========================================  ==========  ==============
+
+The GDS holds the block's cells, wires, vias, supply mesh, pins and
+pin labels, with the top cell ``cpmd``. It holds no layout for the
+memories, whose cells are empty, no seal ring and no metal fill. The
+netlist has no supply connections and serves gate-level simulation with
+the kit's cell models and timing with the SPEF. The flow's own final
+netlist already leaves out the fill, tap and decap cells, so one
+netlist serves both uses.
+
+The kit's extraction rules hold one RC model, and the sign-off extracts
+its fast corner with that same set. A true min-RC extraction is
+therefore not possible with the installed kit, and the min-RC SPEF is
+the max-RC extraction written again.
+
+Each SDC is self-contained. It holds the constraints as the timer read
+them on the routed block with both corners' parasitics, every computed
+delay written out as a number and every budget with its reference
+register. It sources no file, and its driving cells name no library,
+so that it reads at either corner. Its reference registers are pins
+inside the block, so it serves flat timing of the block's netlist, not
+the Liberty models.
+
+9.2 Liberty models
+------------------
+
+Each model holds the functional mode at one corner, and was written
+in a session with only that corner loaded, because with several
+corners loaded the fast model takes the slow corner's delays. The
+models were written from a copy of the functional constraints without
+the ports' driving cells, which would otherwise add the clock port's
+driver to every arc. The clock source latency is 0, and the clock
+tree's insertion delay lies inside the arcs. This is why the inputs
+need a large hold time at the block's pin (section 1).
+
+The setup and hold checks of a model already hold the block's derates.
+Its delay arcs carry none, and take the parent's 5% derates on cell
+delay as any cell does. The model writer leaves out exceptions given
+with ``-to`` or ``-through``. In this block those are the bounds on
+the crossings between ``core_clk`` and ``pclk``, so a model can be
+tighter than the block where a port path crosses between the clocks.
+
+The comparison reads each model in a fresh timing session as a parent
+would, one instance of the model under a wrapper with the same ports,
+the LEF abstract and the block's clocks, loads, case analysis and
+derates. The flat block is timed from its netlist, that corner's SPEF
+and the same constraints. Both sides put a zero delay on each sampled
+port and no uncertainty, so that setup and hold count from the clock
+edge at the pin. The build fails when any figure is missing or differs
+by more than 5 ps. It was seen to fail with the fast model's figures
+given as the slow model's, and with one figure removed.
+
+10 Open items
+=============
+
+The following items are open in the run table and the sign-off's list
+of pending items today:
+
+- The last global-route round of r4 leaves 21 tracks over capacity in
+  the north engine band and 49 in the south. Detailed routing then
+  ends with no violation.
+- The whole sign-off has not been run on r4 as one run. The routing
+  check, the proof against the RTL and the clock and constraint checks
+  that r4d did not finish rest on run s2, whose layout differs from r4
+  in the power grid and in the placement and routing that follow it.
+- Memory timing, power and drop rest on the memories' typical-only
+  models (section 7).
