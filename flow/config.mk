@@ -52,7 +52,6 @@ export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)macros.tcl
 export PDN_TCL               = $(FLOW_DIR)pdn.tcl
 
 export MACRO_PLACE_HALO      = 2 2
-export DENSITY_SCREENS      ?=
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 
@@ -77,10 +76,19 @@ export SCAN_APB_CHAIN        = 15
 # --------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)port_flops.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)global_place_post.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
-export GLOBAL_PLACEMENT_ARGS ?=
+
+# The last global-route round overflowed where each engine's backward
+# recursion meets its reduction, beside engine 1's forward recursion
+# and port, and in front of the east channel, where the re-estimator
+# and the boundary store's logic sit. Density screens (x0 y0 x1 y1 in
+# um, percent) cap the cells there in global placement, and the placer
+# swells cells in congested places until routes fill 90% of tracks.
+export DENSITY_SCREENS      ?= 138 93 172 117 50  138 120 166 148 50 \
+                               200 76 222 92 50   250 100 266 126 50
+export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.9
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT       = 100

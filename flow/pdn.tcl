@@ -20,7 +20,11 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
+# Each M5 strap stands on a column of via stacks down to the M2 rails,
+# one a row, which takes the horizontal tracks of M2 and M4 beside it.
+# At 5.4 um nearly all the global-route overflow over the engines lay
+# on these columns, so the M5 straps stand at twice that pitch.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # The upper straps stand at half the first grid's pitch. At 21.6 um the
 # east memories drew their current through one M7 strap, and their
