@@ -329,7 +329,7 @@ table.
 Layer    Use           Width       Spacing   Pitch    Joined to
 =======  ============  ==========  ========  =======  ======================
 M1, M2   rails         0.018                 0.54     each other, M5
-M5       straps        0.12        0.072     5.4      M4 pins of memories,
+M5       straps        0.12        0.072     10.8     M4 pins of memories,
                                                       M6
 M6       straps        0.288       0.096     5.4      M7, cut pitch 0.078
 M7       straps        0.544       0.544     10.8     M8
@@ -342,6 +342,12 @@ M5 straps that run over each memory join them. The via arrays between
 M6 and M7 and between M8 and M9 are given wider cut pitches than the
 grid generator's default, which breaks the kit's cut spacing there.
 Signals route on M2 to M7, and clocks from M4 to M7.
+
+Each M5 strap stands on a column of via stacks down to the M2 rails,
+one at every row, and the landing pads take horizontal tracks of M2
+and M4 beside it. In runs r4 to r7 most of the global-route overflow
+of the last round lay on these columns, so the M5 straps stand at
+10.8 um, twice the pitch of the M6 straps (9.2).
 
 6 Scan
 ======
@@ -407,6 +413,7 @@ memories          ``flow/macros.tcl``                 ``2_2_floorplan_macro.odb`
 taps              stock                               ``2_3_floorplan_tapcell.odb``
 power grid        ``flow/pdn.tcl``                    ``2_4_floorplan_pdn.odb``
 global placement  ``flow/port_flops.tcl`` before,     ``3_3_place_gp.odb``
+                  ``flow/global_place_post.tcl``,
                   ``flow/scan_stitch.tcl`` and
                   ``flow/scan_tree.tcl`` after
 repair            stock                               ``3_4_place_resized.odb``
@@ -463,8 +470,10 @@ corners                    slow (SS, 0.63 V, 100 C) and fast (FF, 0.77 V,
                            view in both
 synthesis corner           WC (SS)
 Vt                         RVT, LVT, SLVT, RVT first
-core utilization           56%, with a height of 0.79 of the width
-placement density          0.62, timing driven
+outline                    fixed die and core (4.1)
+placement density          0.62, timing driven, with four density screens
+                           of 50% (9.2)
+routability                cells swell until routes fill 90% of tracks
 memory halo                2 um, rows cut 2 um from each memory
 routing layers             M2 to M7, clocks M4 to M7
 clock tree                 8.1
@@ -553,10 +562,43 @@ of the east column, and the north and south bands meet midway between
 the two bands' memories. The script counts the overflow, in tracks
 over the router's allowed capacity, of the first round and of the last
 round, in each band and in the rest of the die. The first round shows
-where the placement crowds the wires, and the last round must be near
-zero before detailed routing.
+where the placement crowds the wires, and the last round must be zero
+in both bands before detailed routing.
 
-9.2 Detailed route, antennas and fill
+9.2 Engine-band overflow
+------------------------
+
+The overflow of the last global-route round was cleared at its two
+causes, measured on the congestion reports and on the placement by
+unit (4.5). Each last-round edge of runs r4 to r7 was one or two
+tracks over, all but a few horizontal, and 69 to 92% of them lay on
+the via-stack columns under the M5 straps. The M5 pitch was therefore
+doubled (5). The others lay where the wide buses and branch-metric
+nets between each engine's backward recursion and its reduction run
+east and west, beside engine 1's forward recursion and port, and in
+front of the east channel. Density screens cap the cells in these
+boxes at 50% during global placement, as listed in the following
+table, and are removed again before legalization, because taps stand
+under them and the legalizer would count them as blocked. The placer
+also swells cells where its global routes fill more than 90% of the
+tracks.
+
+======================================  ==========================
+Box (um)                                Units inside
+======================================  ==========================
+x 138 to 172, y 93 to 117               engine 1 backward
+                                        recursion and reduction
+x 138 to 166, y 120 to 148              engine 0 backward
+                                        recursion and reduction
+x 200 to 222, y 76 to 92                engine 1 forward
+                                        recursion and port
+x 250 to 266, y 100 to 126              re-estimator, boundary
+                                        store logic, engine ports
+======================================  ==========================
+
+The runs are recorded in the run table.
+
+9.3 Detailed route, antennas and fill
 -------------------------------------
 
 Detailed routing runs the stock stage on eight threads and repairs
@@ -565,7 +607,7 @@ then filled with ``FILLER`` and ``FILLERxp5`` cells of the three Vt
 flavours. Decap cells are left out, because placed after routing they
 can break the spacing to wires.
 
-9.3 Final report
+9.4 Final report
 ----------------
 
 The flow's final report writes ``6_final.odb``, its DEF and netlist,

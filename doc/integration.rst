@@ -143,7 +143,7 @@ Layer  Direction    Width (um)  Pitch (um)  Offset (um)   Role
 =====  ===========  ==========  ==========  ============  ============
 M1     horizontal   0.018       0.54        0             rails
 M2     horizontal   0.018       0.54        0             rails
-M5     vertical     0.12        5.4         0.300         straps
+M5     vertical     0.12        10.8        0.300         straps
 M6     horizontal   0.288       5.4         0.513         straps
 M7     vertical     0.544       10.8        2.0           straps
 M8     horizontal   1.6         10.8        2.0           mesh
