@@ -15,7 +15,7 @@ mode at SS with 5% derates and 22 ps setup uncertainty (ideal clocks
 before the clock tree, extracted parasitics after routing), and hold
 after routing is the functional mode at FF. Overflow is the
 global-route overflow, in tracks over capacity, in the two engine bands
-after the last round. Area is the standard-cell area of the stage,
+after the last round (north / south where both are given). Area is the standard-cell area of the stage,
 without the memories, taps and fill. The records are in ``runs/``, named after
 their titles.
 
@@ -45,4 +45,18 @@ r4d    fba3d20  sign-off of r4:      n/a       n/a       n/a       n/a       n/a
                 logic, gate-level
                 and layout checks,
                 see record
+r5     b922d38  GDS after the ECO,   +0.1      0.00      +5.3      12 / 27   0      23,695      engine-band overflow to
+                route fill 0.9                                                                  zero
+r6     b922d38  GDS after the ECO,   +1.9      0.00      +12.0     4 / 12    0      23,852      engine-band overflow to
+                two density screens                                                             zero
+r7     b922d38  GDS after the ECO,   +7.8      0.00      +11.4     5 / 7     0      23,762      engine-band overflow to
+                r5 and r6                                                                       zero
+r8     b922d38  GDS after the ECO,   +1.9      0.00      +2.1      0 / 2     0      23,834      engine-band overflow to
+                r7, M5 at 10.8 um                                                               zero
+r9     b922d38  GDS after the ECO,   +3.8      0.00      +13.2     2 / 14    0      23,776      engine-band overflow to
+                r5, M5 at 10.8 um                                                               zero
+r10    b922d38  GDS after the ECO,   +4.4      0.00      +13.4     1 / 4     0      23,725      engine-band overflow to
+                r8, third screen                                                                zero
+r11    b922d38  GDS after the ECO,   +1.6      0.00      +13.9     0 / 0     0      24,224      engine-band overflow to
+                r10, fourth screen                                                              zero
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
