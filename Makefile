@@ -344,9 +344,13 @@ clean:
 # machine's memory.
 SIGNOFF_JOBS ?= 2
 
+# A run whose figures are committed adds --record, which writes
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff check_final
 signoff: final views check_final equiv scan_check reset_check
-	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) --out build/signoff/whole
+	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
 
 check_final:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL)/cpmd.def
