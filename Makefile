@@ -225,7 +225,7 @@ views_update: views
 # time and the figures that decide a run
 ci-flow:
 	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory route && status=0 || status=$$?; \
+	  $(MAKE) --no-print-directory eco && status=0 || status=$$?; \
 	  echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/ci_flow.txt; \
 	  cat $(REPORTS)/band_overflow.txt 2>/dev/null | tee -a $(BUILD)/ci_flow.txt; \
 	  grep -h "violation" $(REPORTS)/5_route_drc.rpt 2>/dev/null | wc -l | sed 's/^/ci-flow: router violations /' | tee -a $(BUILD)/ci_flow.txt; \

@@ -16,7 +16,8 @@ ci:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 ci-flow
-	$(MAKE) --no-print-directory -j 1 -k ci-gate equiv ci-early ci-checks
+	$(MAKE) --no-print-directory -j 1 -k ci-gate equiv ci-early ci-checks \
+	  GATE_DB=$(ECO)/cpmd.odb GATE_SPEF=$(ECO)/cpmd.spef GATE_DRC=$(ECO)/eco_drc.rpt
 
 # --------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
@@ -39,10 +40,11 @@ ci-early: $(BUILD)/3_place.def
 # --------------------------------------------------------------------
 
 # The gate reads what the flow left and builds nothing, so it fails
-# where a database or report is missing. It takes 6_final.odb with its
-# extraction when that is the newer, else 5_route.odb, which it
-# extracts, and times each mode and corner in a session of its own,
-# GATE_JOBS at a time.
+# where a database or report is missing. In CI it takes the ECO's
+# database, extraction and DRC report. Without GATE_DB it takes
+# 6_final.odb with its extraction when that is the newer, else
+# 5_route.odb, which it extracts. It times each mode and corner in a
+# session of its own, GATE_JOBS at a time.
 GATE_DIR       ?= $(BUILD)/gate
 GATE_DB        ?=
 GATE_SPEF      ?=

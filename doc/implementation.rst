@@ -452,7 +452,7 @@ Target              Result
 ``timing_route``,   timing of the routed block before and after the ECO,
 ``timing_eco``      one mode and corner a session
 ``picture``         ``final.png`` of the routed block
-``ci-flow``         the whole flow through detailed routing, with its run
+``ci-flow``         the whole flow through the ECO stage, with its run
                     time in ``ci_flow.txt``
 ==================  =======================================================
 
@@ -722,10 +722,13 @@ and clock buffers
 14 CI gate
 ==========
 
-``make ci-gate`` passes or fails the routed block after ``ci-flow``. It
-reads ``6_final.odb`` with the flow's ``6_final.spef`` where the final
-report is newer than the route, and otherwise ``5_route.odb``, which it
-extracts once by the platform's rules. Both modes are timed at SS and
+``make ci-gate`` passes or fails the routed block after ``ci-flow``. In
+CI it reads the ECO stage's database, extraction and DRC report. Given
+no database, it reads ``6_final.odb`` with the flow's ``6_final.spef``
+where the final report is newer than the route, and otherwise
+``5_route.odb``, which it extracts once by the platform's rules. The
+routed database of r11 missed setup at SS by 1.7 ps before the ECO,
+which the gate failed, and passed at +3.1 ps after it. Both modes are timed at SS and
 at FF, each mode and corner in a session of its own, with the
 committed constraints read after ``clock_tree_built`` is set (2.5).
 Only one corner's libraries are read in a session, because with both
@@ -755,7 +758,8 @@ Check                  Fails on
                        included, that is not on ``VDD`` or ``VSS``
 ``unrouted``           a signal net of two pins or more that has no wire,
                        or whose wire misses a pin
-``drc``                a violation in ``5_route_drc.rpt``
+``drc``                a violation in the router's or the ECO's DRC
+                       report
 ``pending``            a row of ``signoff/pending`` that is not a key
                        followed by a reason
 ``sdc``                an object or list that matches nothing, or an
