@@ -190,6 +190,11 @@ limit. A frame ends with the stop report of any pass. ``FRAMES_DONE``
 counts frames ended by a stop report and sets ``IRQ_STATUS.DONE``.
 When both slots can run, the slot that did not run last goes first.
 
+Complete frames also start decoding in the order in which they were
+completed. When two or more wait while both slots are free, as after a
+link reset, the oldest takes a slot and starts its first pass before
+the next oldest starts, whichever slots they take.
+
 4 Control registers
 ===================
 
@@ -213,25 +218,25 @@ read-only register completes without an error and changes nothing.
 The registers are listed in the following table. Counters are 16 bits,
 saturate at 65,535 and are cleared by a core reset.
 
-=======  ===============  ======  ============  =================================
-Offset   Name             Access  Reset         Fields
-=======  ===============  ======  ============  =================================
-0x000    ``ID``           RO      0x43504D44    block identifier
-0x004    ``CONFIG``       RW      0x0000000C    3:0 iteration limit, 1 to 12, a
-                                                value outside is clamped by the
-                                                core
-0x008    ``STATUS``       RO      0             0 core has its configuration,
-                                                1 link up, 2 handover busy
-0x00C    ``IRQ_STATUS``   W1C     0             0 DONE, 1 CUT, 2 STOP_DROP,
-                                                3 BEAT_DROP, 4 ABORT
-0x010    ``IRQ_ENABLE``   RW      0             same bits as ``IRQ_STATUS``
-0x014    ``FRAMES_DONE``  RO      0             15:0 frames ended by a stop
-0x018    ``FRAMES_CUT``   RO      0             15:0 frames cut short
-0x01C    ``STOPS_DROPPED``  RO    0             15:0 stop reports dropped
-0x020    ``BEATS_DROPPED``  RO    0             15:0 reply beats dropped
-0x024    ``FRAMES_ABORTED`` RO    0             15:0 frames aborted by the link
-0x028    ``WORDS_DROPPED``  RO    0             15:0 sample words outside a frame
-=======  ===============  ======  ============  =================================
+=======  ===================  ======  ============  =================================
+Offset   Name                 Access  Reset         Fields
+=======  ===================  ======  ============  =================================
+0x000    ``ID``               RO      0x43504D44    block identifier
+0x004    ``CONFIG``           RW      0x0000000C    3:0 iteration limit, 1 to 12, a
+                                                    value outside is clamped by the
+                                                    core
+0x008    ``STATUS``           RO      0             0 core has its configuration,
+                                                    1 link up, 2 handover busy
+0x00C    ``IRQ_STATUS``       W1C     0             0 DONE, 1 CUT, 2 STOP_DROP,
+                                                    3 BEAT_DROP, 4 ABORT
+0x010    ``IRQ_ENABLE``       RW      0             same bits as ``IRQ_STATUS``
+0x014    ``FRAMES_DONE``      RO      0             15:0 frames ended by a stop
+0x018    ``FRAMES_CUT``       RO      0             15:0 frames cut short
+0x01C    ``STOPS_DROPPED``    RO      0             15:0 stop reports dropped
+0x020    ``BEATS_DROPPED``    RO      0             15:0 reply beats dropped
+0x024    ``FRAMES_ABORTED``   RO      0             15:0 frames aborted by the link
+0x028    ``WORDS_DROPPED``    RO      0             15:0 sample words outside a frame
+=======  ===================  ======  ============  =================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
 ``IRQ_ENABLE`` is set. A core event sets its ``IRQ_STATUS`` bit within

@@ -147,6 +147,26 @@ Member                                           Contents
 ``alpha_word``, ``alpha_valid``                  forward boundary words
 ===============================================  ==============================
 
+2.6 Frame order
+---------------
+
+Complete frames start decoding in the order in which their last sample
+words were taken, as section 3.5 of the Tomelloso-CPMD interface
+gives it. When several wait while both decoding slots are free, the
+oldest starts its first pass first, whichever slot it takes. The class
+``cpmd_frame_order`` in ``cpmd_model_pkg`` keeps the waiting frames in
+that order, and a testbench compares the frame of each first beat with
+``next_frame``. Its members are listed in the following table.
+
+=======================  ==================================================
+Member                   Meaning
+=======================  ==================================================
+``complete(frame)``      adds a frame whose last word was taken
+``next_frame()``         the oldest waiting frame, or -1 when none waits
+``started(frame)``       removes a frame once its first beat is seen
+``clear()``              forgets every waiting frame, as a core reset does
+=======================  ==================================================
+
 3 Waveform generator
 ====================
 

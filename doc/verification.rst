@@ -132,9 +132,9 @@ beat tags           ``dec_tx_chan`` is the frame's channel, ``dec_tx_frame``
                     of a pass
 final pass          ``dec_tx_last`` agrees with a limit that the frame may
                     have latched at its first pass (1.5)
-slot order          a frame's first beat names a waiting frame, which is the
-                    oldest or, while the other slot is free, the second
-                    oldest
+slot order          a frame's first beat names the oldest waiting complete
+                    frame (I 3.5), as the frame order of the reference
+                    model gives it
 slot reuse          no beat on a slot between its last beat and its answer,
                     and none on a slot that waits for its final stop
 transmit credits    beats since the link came up never exceed the credits
@@ -265,12 +265,14 @@ apb_reset      start with ``presetn`` held 300 cycles         ``smp_ready`` and 
                release                                        next frame runs 12, the write completes
                                                               after the handover and its limit reaches
                                                               the next frame
-link_reset     ``dec_peer_up`` low for 20 cycles at beat      ``FRAMES_ABORTED`` 6, no beat of an         I 3.3
-               200 of a pass (the other slot mid-reply),      aborted frame, the next beat a first pass
+link_reset     ``dec_peer_up`` low for 20 cycles at beat      ``FRAMES_ABORTED`` 6, no beat of an         I 3.3,
+               200 of a pass (the other slot mid-reply),      aborted frame, the next beat a first pass   I 3.5
                then at beat 100 while the other slot holds    of a waiting frame, credits restart,
-               its final stop, then at beat 300 until two     input ignored while down
-               complete frames wait, with credit pulses, a
-               stop and a reply beat while down
+               its final stop, then at beat 300 until two     input ignored while down, the three
+               complete frames wait, with credit pulses, a    frames start oldest first
+               stop and a reply beat while down, then from
+               empty slots down until three frames are
+               complete
 slow_decoder   replies 650 to 1,400 cycles after the last     slots wait for their answers, data exact    I 3.4
                beat, final stops up to 800, 10% idle
                cycles inside reply pairs, interleaved
@@ -326,23 +328,23 @@ longest pass interval, slow decoder             2,232 cycles
 --------
 
 The results of the twelve runs in Verilator are given in the following
-table. They took 13.1 s together as the sign-off ran them, on a machine
+table. They took 12.7 s together as the sign-off ran them, on a machine
 shared with other jobs, against the 40 s allowed. Seeds 2 and 3 gave
 the same results.
 
 =============  ======  ======  ========  =======  ======
 Run            Result  Frames  Passes    Beats    Time
 =============  ======  ======  ========  =======  ======
-workload       pass    10      99        50,688   2.4 s
+workload       pass    10      99        50,688   2.2 s
 early_stop     pass    12      37        18,991   1.1 s
-backpressure   pass    8       20        10,240   0.9 s
+backpressure   pass    8       20        10,240   0.8 s
 min_credit     pass    5       7         3,584    0.4 s
-cut_frame      pass    8       21        10,752   0.9 s
-apb_config     pass    11      43        22,016   2.7 s
-core_reset     pass    7       20        10,392   0.9 s
-apb_reset      pass    8       38        19,456   1.0 s
-link_reset     pass    8       29        15,448   1.2 s
-slow_decoder   pass    6       15        7,680    0.6 s
+cut_frame      pass    8       21        10,752   1.3 s
+apb_config     pass    11      43        22,016   2.3 s
+core_reset     pass    7       20        10,392   0.7 s
+apb_reset      pass    8       38        19,456   0.9 s
+link_reset     pass    11      36        19,032   1.3 s
+slow_decoder   pass    6       15        7,680    0.8 s
 slot_reuse     pass    6       11        5,632    0.5 s
 shift          pass    4       6         3,072    0.4 s
 =============  ======  ======  ========  =======  ======
@@ -386,8 +388,8 @@ more in control logic, and needs 26 and 14 of them caught. A mutant is
 caught when a run fails or hangs. Before the saturation, sample slot
 and test mode checks of section 2 were added, the runs caught 25 of the
 30 and 14 of the 20. The survivors of the default draw, the behaviour
-that each one changes at the ports, and what the bench does about it
-are listed in the following table.
+that each one changes at the ports, and their outcome are listed in the
+following table.
 
 ====  =========================================  ===========================================  ===============
 No.   Mutant                                     Behaviour at the ports                       Outcome
@@ -399,57 +401,122 @@ No.   Mutant                                     Behaviour at the ports         
       the saturation compare                                                                  ``apb_config``
 29    the test bypass of the core reset          the core stays in reset in test mode with    caught by
       inverted                                   ``core_rst_n`` high (S 2.2)                  ``shift``
-11    engine 1 reads one more estimate word      none, because the word goes to a register    not reachable
-      after the last window of each stream       that every pass reloads before its first
-                                                 window
-16    bit 4 of the interpolation product forced  none, because setting a bit below the        equivalent
-      to 1 ahead of the rounding add             rounding point cannot carry into bits 16:8,
-                                                 which are the only ones kept
-92    the estimate update also runs after a      none, because it writes the estimate words   not reachable
-      frame's final pass                         of a frame that has ended, and the next
-                                                 frame in the slot starts from its
-                                                 descriptor and rewrites every word before
-                                                 it reads one
-93    the sample writer writes the memory on     none, because the partial words go to the    not reachable
-      every word instead of every fourth         address that the fourth word then writes
-                                                 in full, in a slot that no engine reads
-                                                 while it fills
-98    the estimate update's memory request       none, because the request stays up only      not reachable
-      loses its core reset                       after a core reset that falls in one of
-                                                 its few request cycles, and then reads an
+16    bit 4 of the interpolation product forced  none, because adding 128 carries into bit 8  proved equal by
+      to 1 ahead of the rounding add             exactly when bit 7 is set, so bits 6:0       ``mutant_16``
+                                                 never reach the kept bits 16:8
+11    engine 1 reads one more estimate word      none found, because the word goes to a       open
+      after the last window of each stream       register that no window reads before the
+                                                 next pass reloads it, and the read ends
+                                                 about 120 cycles before the engine finishes
+                                                 its pass
+92    the estimate update also runs after a      none found, because it rewrites the          open
+      frame's final pass                         estimate words of a frame that has ended,
+                                                 which the next frame in the slot rewrites
+                                                 before it reads them, and its second clear
+                                                 of the slot's busy flag can only bring the
+                                                 slot's release forward, a time that the
+                                                 documents leave open
+93    the sample writer writes the memory on     none found, because the partial words go to  open
+      every word instead of every fourth         the address that the fourth word then
+                                                 writes in full, in a slot that no engine
+                                                 reads while it fills
+98    the estimate update's memory request       none found, because the request stays up     open
+      loses its core reset                       only after a core reset that falls in one
+                                                 of its request cycles, and then reads an
                                                  estimate word at the lowest priority that
                                                  nothing uses until the next update
-99    the APB side no longer notes that a core   none, because the core asks for its          not reachable
-      reset cut a handover short                 configuration after every core reset
-                                                 (I 4.3), which starts the same handover
-100   the enable of bit 2 of window 8's timing   none, because in every pass of the runs      not reachable
-      result stuck on                            window 8's own result was written two
-                                                 cycles before the update read the windows,
-                                                 over the bits copied from earlier results
-106   the oldest-frame choice misorders sample   only which decoding slot each of two         not settled by
-      slots 1 and 2 after a frame completes in   waiting frames takes, which I 3.5 leaves     the documents
-      slot 1                                     open (see below)
+99    the APB side no longer notes that a core   only a second handover of the same value,    open
+      reset cut a handover short                 in one corner (see below), which shows in
+                                                 ``STATUS`` bit 2 and in the wait states of
+                                                 a ``CONFIG`` write issued meanwhile, and
+                                                 the documents fix neither
+100   the enable of bit 2 of window 23's timing  none found, because window 23's own result   open
+      result stuck on                            is written after engine 0's last result of
+                                                 the pass and read by the update long before
+                                                 engine 0's next one (see below)
+106   ``older_12`` takes slot 1 as older than    none found, because the order of completion  open
+      slot 2 when a frame completes in slot 1    that it misreads leaves the scheduler's
+                                                 choice unchanged (see below)
 ====  =========================================  ===========================================  ===============
 
-Two complete frames wait at once only while the link is down, and both
-decoding slots are then free, so mutant 106 changes only which slot the
-oldest frame takes and therefore which of the two runs first. Three
-waiting frames fill the sample slots in orders for which the mutant
-still starts the oldest or the second oldest first, which the slot
-order check allows.
+The documents now settle that complete frames start decoding in the
+order of completion (I 3.5), and the slot order check requires it.
+Two complete frames wait at once only while the link is down, so the
+link_reset run ends with the link held down from empty sample slots
+until three frames are complete, and they must start oldest first. On
+the RTL they started at cycles 39,898, 40,506 and 43,546. The check
+was seen to fail on a copy of the RTL in which the slot-1 arm of the
+age update was lost for ``older_01`` and ``older_12`` alike, with
+``frame 15 (tag 15) started on slot 0 ahead of the older complete
+frame 14``.
 
-The test mode check of the shift run was also run on a copy of the RTL
-whose reset synchronizers had no test bypass. There the outputs fell
-at the third edge of the core reset, and the run failed.
+Mutant 106 alters ``older_12`` alone, and it survived that run. The
+bit is read only while slots 1 and 2 both hold complete frames, and
+it is wrong only if slot 1 completed after slot 2. Two frames wait
+together only while the link is down, and the drop releases every
+sample slot that a decoding slot held. The sample writer takes the
+lowest free sample slot, so slot 1 fills after slot 2 only once slot 0
+has completed between them. With the three frames waiting in that
+order (2, 0, 1) the mutant marks no slot as oldest, the scheduler falls
+back on slot 2, which is the oldest, and the next choice, between
+slots 0 and 1, does not read the wrong bit. The mutant stays open,
+because this comes from reading the RTL.
+
+Mutant 16 was proved equal by the equivalence checker with ``make
+mutant_proofs``. The target makes the mutated copy of
+``cpmd_frontend_dp`` from the committed RTL in the build folder,
+synthesizes it with its registers kept and proves it against the
+reference of the unchanged unit with free registers, so that every
+start state of the mutated unit is matched by one of the unchanged
+unit. The proof holds for any inputs and needs no constraint. The same
+target runs a fault (bit 7 of the product forced to 1), which must end
+not equivalent, and ``make mutant_16
+MUTANT_16_SED=tools/mutant_16_fault.sed`` fails on it. The results are
+given in the following table.
+
+===================  ==============  ====  ====
+Run                  Verdict         Exit  Time
+===================  ==============  ====  ====
+``mutant_16``        equivalent      0     5 s
+``mutant_16_fault``  not equivalent  1     5 s
+===================  ==============  ====  ====
+
+Mutants 11, 92, 93 and 98 change the accesses of a boundary or sample
+memory, so an equal-output proof would need the whole block with its
+memories, which the checker compares at their pins. No proof of them
+was run. Their reasons come from reading the RTL and from the cycles
+of the runs, so they stay open.
+
+Mutant 99 does change the block's behaviour, though only in a way that
+the documents leave open. It matters only when the core leaves a short
+reset while the request of the cut handover still reaches it. The core
+then takes the configuration from that request and does not ask for
+it. The RTL hands the same value over a second time and the mutant
+does not.
+
+Mutant 100 is reported as bit 50 of the window array, which is
+flattened with window 0 at the top, so it is bit 2 of window 23. The
+bit then follows engine 0's timing result in every cycle in which
+engine 0 delivers one. In each period engine 0 delivers two cycles
+ahead of engine 1, so window 23, engine 1's last result of the pass,
+is written two cycles after engine 0's last and read by the update
+within 30 cycles, while engine 0's next result comes about 150 cycles
+after the next pass starts. A stall stops the engines and the window
+results on one gated clock, so no stall or credit pattern changes that
+order. A copy of the RTL with this change passed all twelve runs, as
+the mutant did, while copies in which window 8's bit 2 followed engine
+0 or engine 1 failed most of the runs tried. A proof of the whole block
+with this change ended undecided after 521 s (exit 2), with no
+relation found between the registers.
 
 The results with the checks in place are given in the following table.
 
-=======  ======  =====  ===
-Draw     Before  After  Bar
-=======  ======  =====  ===
-all      25      28     26
-control  14      14     14
-=======  ======  =====  ===
+=======  ======  ==================  ===========  ===
+Draw     Before  Section 2 checks    Frame order  Bar
+=======  ======  ==================  ===========  ===
+all      25      28                  28            26
+control  14      14                  14            14
+=======  ======  ==================  ===========  ===
 
 4 Limits and open points
 ========================

@@ -598,4 +598,34 @@ package cpmd_model_pkg;
 
   endclass
 
+  // ------------------------------------------------------------------
+  // Frame order
+  // ------------------------------------------------------------------
+
+  // Complete frames start decoding in the order in which their last
+  // words were taken, whichever decoding slots they take.
+  class cpmd_frame_order;
+    int waiting [$];
+
+    function void complete(input int frame);
+      waiting.push_back(frame);
+    endfunction
+
+    function int next_frame();
+      return (waiting.size() > 0) ? waiting[0] : -1;
+    endfunction
+
+    function void started(input int frame);
+      foreach (waiting[i])
+        if (waiting[i] == frame) begin
+          waiting.delete(i);
+          return;
+        end
+    endfunction
+
+    function void clear();
+      waiting.delete();
+    endfunction
+  endclass
+
 endpackage

@@ -402,6 +402,7 @@ module cpmd_tb;
   int       open_after_seq  = -1;
   int       ready_low_free  = 0;
   tb_frame  waiting [$];
+  cpmd_frame_order frame_order = new();
 
   function automatic tb_frame make_frame();
     tb_frame frame;
@@ -534,6 +535,7 @@ module cpmd_tb;
       source_frame.tag = 4'((complete_count + TAG_FIRST) % 16);
       source_frame.build_model();
       waiting.push_back(source_frame);
+      frame_order.complete(source_frame.seq);
       complete_count++;
       seq_count++;
       source_active = 1'b0;
@@ -592,7 +594,6 @@ module cpmd_tb;
 
   function automatic bit bind_frame(input int slot);
     int index;
-    int other;
     index = -1;
     foreach (waiting[i])
       if (index < 0 && waiting[i].tag == dec_tx_frame) index = i;
@@ -601,10 +602,10 @@ module cpmd_tb;
                      slot, dec_tx_frame, dec_tx_chan, dec_tx_first));
       return 1'b0;
     end
-    other = 1 - slot;
-    if (index > 1 || (index == 1 && slot_state[other] != SLOT_FREE))
-      fail($sformatf("frame %0d (tag %0d) took slot %0d ahead of %0d older complete frames",
-                     waiting[index].seq, waiting[index].tag, slot, index));
+    if (waiting[index].seq != frame_order.next_frame())
+      fail($sformatf("frame %0d (tag %0d) started on slot %0d ahead of the older complete frame %0d",
+                     waiting[index].seq, waiting[index].tag, slot, frame_order.next_frame()));
+    frame_order.started(waiting[index].seq);
     if (dec_tx_first !== 1'b1)
       fail($sformatf("first beat of frame %0d on slot %0d has dec_tx_first %b",
                      waiting[index].seq, slot, dec_tx_first));
@@ -1736,6 +1737,7 @@ module cpmd_tb;
     // what the core held is gone, and its counters restart
     forget_limits();
     waiting.delete();
+    frame_order.clear();
     clear_counts();
     complete_count = 0;
 
@@ -1869,7 +1871,7 @@ module cpmd_tb;
   task automatic run_link_reset();
     int seq;
     int slot;
-    cycle_limit = 60000;
+    cycle_limit = 90000;
     start_run();
     write_irq_enable(5'b10000);
     set_limit(3);
@@ -1910,6 +1912,21 @@ module cpmd_tb;
     finish_checks();
     check_irq();
     if (frames_aborted != 6) fail($sformatf("three link resets aborted %0d frames, not 6", frames_aborted));
+
+    // From empty slots, three frames complete while the link is down and
+    // start in the order they were completed once it is back.
+    wait_core(RELEASE_CYCLES);
+    peer_hold = 1'b1;
+    while (link_seen && !abort_run) @(negedge core_clk);
+    seq = seq_count;
+    source_frames = frames_made + 3;
+    source_on = 1'b1;
+    while (waiting.size() < 3 && !abort_run) @(negedge core_clk);
+    peer_hold = 1'b0;
+    wait_first_beat(seq + 2);
+    note($sformatf("three frames that waited for the link started at cycles %0d, %0d and %0d",
+                   seq_first_cycle[seq], seq_first_cycle[seq + 1], seq_first_cycle[seq + 2]));
+    finish_checks();
   endtask
 
   function automatic int longest_pass_gap();
@@ -2026,6 +2043,7 @@ module cpmd_tb;
 
     forget_limits();
     waiting.delete();
+    frame_order.clear();
     clear_counts();
     complete_count = 0;
     irq_expect = '0;
