@@ -360,3 +360,4 @@ include ci.mk
 include tools/equivalence.mk
 include scripts/scan_shift/scan_check.mk
 include tools/reset_sim.mk
+include tools/mutant_proofs.mk
