@@ -46,21 +46,33 @@ proc clock_root {net} {
 }
 
 # A first synchronizer stage samples a port or a register of the
-# other clock.
+# other clock. Placement may have put repeaters on the way, so the
+# source is traced back through them.
 proc samples_other_clock {inst clock} {
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-    return [expr {$net ne "NULL"}]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return [expr {$net ne "NULL"}]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $clock}]
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return 0
+    }
+    set input [$source findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq ""} {
-    return 0
-  }
-  set source [$driver getInst]
-  if {![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
-    return 0
-  }
-  return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $clock}]
+  return 0
 }
 
 proc centre {inst} {
