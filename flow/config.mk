@@ -85,10 +85,10 @@ export GPL_TIMING_DRIVEN     = 1
 # and port, and in front of the east channel, where the re-estimator
 # and the boundary store's logic sit. Density screens (x0 y0 x1 y1 in
 # um, percent) cap the cells there in global placement, and the placer
-# swells cells in congested places until routes fill 90% of tracks.
+# swells cells in congested places until routes fill 80% of tracks.
 export DENSITY_SCREENS      ?= 138 93 172 117 50  138 120 166 148 50 \
                                200 76 222 92 50   250 100 266 126 50
-export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.9
+export GLOBAL_PLACEMENT_ARGS ?= -routability_target_rc_metric 0.8
 
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)dont_use.tcl
 export TNS_END_PERCENT       = 100
