@@ -473,7 +473,7 @@ Vt                         RVT, LVT, SLVT, RVT first
 outline                    fixed die and core (4.1)
 placement density          0.62, timing driven, with four density screens
                            of 50% (9.2)
-routability                cells swell until routes fill 90% of tracks
+routability                cells swell until routes fill 80% of tracks
 memory halo                2 um, rows cut 2 um from each memory
 routing layers             M2 to M7, clocks M4 to M7
 clock tree                 8.1
@@ -568,7 +568,7 @@ in both bands before detailed routing.
 9.2 Engine-band overflow
 ------------------------
 
-The overflow of the last global-route round was cleared at its two
+The overflow of the last global-route round was reduced at its two
 causes, measured on the congestion reports and on the placement by
 unit (4.5). Each last-round edge of runs r4 to r7 was one or two
 tracks over, all but a few horizontal, and 69 to 92% of them lay on
@@ -580,7 +580,7 @@ front of the east channel. Density screens cap the cells in these
 boxes at 50% during global placement, as listed in the following
 table, and are removed again before legalization, because taps stand
 under them and the legalizer would count them as blocked. The placer
-also swells cells where its global routes fill more than 90% of the
+also swells cells where its global routes fill more than 80% of the
 tracks.
 
 ======================================  ==========================
@@ -596,7 +596,12 @@ x 250 to 266, y 100 to 126              re-estimator, boundary
                                         store logic, engine ports
 ======================================  ==========================
 
-The runs are recorded in the run table.
+These settings leave one track over capacity in the south band after
+the last round (run r15), on the via-stack column of the M5 strap at
+x = 131 um, which detailed routing clears. The residue moves by a few
+tracks from run to run, to other strap columns and to the corners of
+the stack memories, where a gcell edge holds as few as 6 tracks. The
+runs are recorded in the run table.
 
 9.3 Detailed route, antennas and fill
 -------------------------------------

@@ -3,7 +3,7 @@
 .. ====================================================================
 
 =====================================================
-Runs r5 to r11: engine-band overflow to zero
+Runs r5 to r19: engine-band overflow
 =====================================================
 
 1 Cause
@@ -91,7 +91,62 @@ was changed. The router ended with 0 violations in every run.
    round. The last round has none.
 
 Setup in r11 is thin: the ECO stage found -3.1 ps after routing and
-repaired it to +1.6 ps. The drop of the thinner M5 grid was measured
-by the sign-off on r8 and r11 (run table). Runs r10 and r11 differ in
-one screen, and r10's last edges lay elsewhere (x 125 um, at the stack
-memories of engine 1), so the result varies with the placement.
+repaired it to +1.6 ps. Runs r10 and r11 differ in one screen, and
+r10's last edges lay elsewhere (x 125 um, at the stack memories of
+engine 1), so the result varies with the placement. Sign-off runs of
+the drop, timing and electrical checks on r8 and r11 were lost when
+the disk filled, and section 4 gives the drop of this grid.
+
+4 Scan fix and runs r12 to r19
+==============================
+
+Run r12 built commit b800ff3 from a clean clone on eight threads, and
+its final DEF was byte-identical to that of r11, built on four. Its
+release build then stopped in the project's scan check, because chain
+10 ended on the first stage of the configuration request's
+synchronizer:
+
+.. code-block:: text
+
+   trace_chains: FAIL chain 10 ends on a synchronizer's first stage,
+   u_control.u_core_status.u_cfg_req_sync.meta_stage$_DFF_P_:
+   D from u_control.u_apb_regs.cfg_req$_DFFE_PP_ on pclk
+
+The stitch judged a flop a synchronizer only where another clock's
+register drove its D directly, and here an inverter stands between
+them, since the scan flops have only QN. The stitch now traces D back
+through buffers and inverters (commit 2e13cc9). The new chain order
+changes everything after global placement, and the overflow of r11's
+settings came back as 3 tracks in the south band (r13). The runs that
+followed are listed in the following table, on the same terms as
+section 2.
+
+=====  =========================================  =============  =============  ========  ========
+Run    Change                                     First round    Last round     Setup     Hold
+                                                  north / south  north / south  (ps)      (ps)
+=====  =========================================  =============  =============  ========  ========
+r13    r11 with the scan fix                      29 / 38        0 / 3          +5.0      +11.9
+r14    r13, route-fill target 0.85                16 / 30        0 / 1          +3.8      +12.2
+r15    r13, route-fill target 0.8                 17 / 37        0 / 1          +5.1      +13.5
+r16    r13, screens at 40%                        12 / 48        5 / 3          +5.8      +9.4
+r17    r14, a fifth screen over the M5 column at  20 / 46        1 / 6          not read  not read
+       x = 131 um
+r18    r13, the same fifth screen                 32 / 65        1 / 4          not read  not read
+r19    r15, M5 straps at 5.4 um again             35 / 33        2 / 0          +0.2      +13.9
+=====  =========================================  =============  =============  ========  ========
+
+The last edge of r14 and r15 lies on the via-stack column of the M5
+strap at x = 131 um, one track over a capacity of 18 (y = 107 to
+109 um). Screening that column moved the overflow to the corners of
+engine 1's stack memories and to other columns (r17, r18), where the
+capacity of a gcell edge falls to 6. The residue varies from run to run
+by a few tracks, so each of these settings is about as good as the
+others. The settings of r15 were committed in 4150443, and the one
+track stays in the pending list.
+
+The drop of the grid with M5 straps at 10.8 um was measured on r13
+with the sign-off's drop check (``--only ir``): 2.38% on VDD and 2.35%
+on VSS, against 3% allowed and 1.09% and 1.21% for r4's grid. The
+thinner grid spends about half of the margin. The drop, DRC, LVS,
+timing and all other checks of the committed layout are those of the
+whole sign-off in the run table.

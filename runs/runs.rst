@@ -45,18 +45,29 @@ r4d    fba3d20  sign-off of r4:      n/a       n/a       n/a       n/a       n/a
                 logic, gate-level
                 and layout checks,
                 see record
-r5     b922d38  GDS after the ECO,   +0.1      0.00      +5.3      12 / 27   0      23,695      engine-band overflow to
-                route fill 0.9                                                                  zero
-r6     b922d38  GDS after the ECO,   +1.9      0.00      +12.0     4 / 12    0      23,852      engine-band overflow to
-                two density screens                                                             zero
-r7     b922d38  GDS after the ECO,   +7.8      0.00      +11.4     5 / 7     0      23,762      engine-band overflow to
-                r5 and r6                                                                       zero
-r8     b922d38  GDS after the ECO,   +1.9      0.00      +2.1      0 / 2     0      23,834      engine-band overflow to
-                r7, M5 at 10.8 um                                                               zero
-r9     b922d38  GDS after the ECO,   +3.8      0.00      +13.2     2 / 14    0      23,776      engine-band overflow to
-                r5, M5 at 10.8 um                                                               zero
-r10    b922d38  GDS after the ECO,   +4.4      0.00      +13.4     1 / 4     0      23,725      engine-band overflow to
-                r8, third screen                                                                zero
-r11    b922d38  GDS after the ECO,   +1.6      0.00      +13.9     0 / 0     0      24,224      engine-band overflow to
-                r10, fourth screen                                                              zero
+r5     b922d38  GDS after the ECO,   +0.1      0.00      +5.3      12 / 27   0      23,695      engine-band overflow
+                route fill 0.9
+r6     b922d38  GDS after the ECO,   +1.9      0.00      +12.0     4 / 12    0      23,852      engine-band overflow
+                two density screens
+r7     b922d38  GDS after the ECO,   +7.8      0.00      +11.4     5 / 7     0      23,762      engine-band overflow
+                r5 and r6
+r8     b922d38  GDS after the ECO,   +1.9      0.00      +2.1      0 / 2     0      23,834      engine-band overflow
+                r7, M5 at 10.8 um
+r9     b922d38  GDS after the ECO,   +3.8      0.00      +13.2     2 / 14    0      23,776      engine-band overflow
+                r5, M5 at 10.8 um
+r10    b922d38  GDS after the ECO,   +4.4      0.00      +13.4     1 / 4     0      23,725      engine-band overflow
+                r8, third screen
+r11    b922d38  GDS after the ECO,   +1.6      0.00      +13.9     0 / 0     0      24,224      engine-band overflow
+                r10, fourth screen
+r12    b800ff3  GDS after the ECO,   +1.6      0.00      +13.9     0 / 0     0      24,224      engine-band overflow
+                clean clone, 8
+                threads, = r11
+r13    2e13cc9  GDS after the ECO,   +5.0      0.00      +11.9     0 / 3     0      23,759      engine-band overflow
+                scan fix
+r14    2e13cc9  GDS after the ECO,   +3.8      0.00      +12.2     0 / 1     0      23,920      engine-band overflow
+                route fill 0.85
+r15    2e13cc9  GDS after the ECO,   +5.1      0.00      +13.5     0 / 1     0      23,799      engine-band overflow
+                route fill 0.8
+r19    2e13cc9  GDS after the ECO,   +0.2      0.00      +13.9     2 / 0     0      23,754      engine-band overflow
+                r15, M5 at 5.4 um
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
