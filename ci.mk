@@ -17,7 +17,8 @@ ci:
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 ci-flow
 	$(MAKE) --no-print-directory -j 1 -k ci-gate equiv ci-early ci-checks \
-	  GATE_DB=$(ECO)/cpmd.odb GATE_SPEF=$(ECO)/cpmd.spef GATE_DRC=$(ECO)/eco_drc.rpt
+	  GATE_DB=$(ECO)/cpmd.odb GATE_SPEF=$(ECO)/cpmd.spef \
+	  GATE_DRC=$$(test -f $(ECO)/eco_drc.rpt && echo $(ECO)/eco_drc.rpt || echo $(GATE_DRC))
 
 # --------------------------------------------------------------------
 # Bench, coverage and mutants on the RTL
@@ -41,7 +42,8 @@ ci-early: $(BUILD)/3_place.def
 
 # The gate reads what the flow left and builds nothing, so it fails
 # where a database or report is missing. In CI it takes the ECO's
-# database, extraction and DRC report. Without GATE_DB it takes
+# database and extraction, and the ECO's DRC report where the ECO
+# routed anything, else the router's. Without GATE_DB it takes
 # 6_final.odb with its extraction when that is the newer, else
 # 5_route.odb, which it extracts. It times each mode and corner in a
 # session of its own, GATE_JOBS at a time.

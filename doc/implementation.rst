@@ -728,7 +728,8 @@ and clock buffers
 ==========
 
 ``make ci-gate`` passes or fails the routed block after ``ci-flow``. In
-CI it reads the ECO stage's database, extraction and DRC report. Given
+CI it reads the ECO stage's database and extraction, with the ECO's
+DRC report where the ECO routed anything and the router's otherwise. Given
 no database, it reads ``6_final.odb`` with the flow's ``6_final.spef``
 where the final report is newer than the route, and otherwise
 ``5_route.odb``, which it extracts once by the platform's rules. The
