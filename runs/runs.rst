@@ -70,4 +70,8 @@ r15    2e13cc9  GDS after the ECO,   +5.1      0.00      +13.5     0 / 1     0  
                 route fill 0.8
 r19    2e13cc9  GDS after the ECO,   +0.2      0.00      +13.9     2 / 0     0      23,754      engine-band overflow
                 r15, M5 at 5.4 um
+s3     1c3bcee  whole sign-off of    +3.2      0.00      +12.7     0 / 1     0      23,799      whole sign-off of the
+                the release layout                                                              release layout
+                (r15) from a clean
+                clone: PASS
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
