@@ -19,37 +19,37 @@ straps. The block's sign-off status is kept in the README.
 Every figure that a new layout can change is given in this section,
 and the later sections refer to it. Each figure names the run that
 made it. The runs are listed in the Tomelloso-CPMD run table. The
-views of r4 are the views that ``make views`` wrote from layout r4,
-and r4c and r4d are sign-off runs of that layout.
+views of r15 are the views that ``make views`` wrote from layout r15,
+the layout that the committed flow builds, and s3 is the whole
+sign-off of that layout, built again from a clean checkout.
 
 ====================================  ======================================  ============
 Figure                                Value                                   Run
 ====================================  ======================================  ============
-outline                               300.133 x 237.559 um (71,298 um2)       views of r4
-signal pins                           289, of which 120 south on M3, 100      views of r4
+outline                               300.133 x 237.559 um (71,299 um2)       views of r15
+signal pins                           289, of which 120 south on M3, 100      views of r15
                                       east on M4 and 69 west on M4
-pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of r4
+pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of r15
                                       um on M4, each touching the edge
-supply pins                           28 VDD and 28 VSS straps on M9,         views of r4
+supply pins                           28 VDD and 28 VSS straps on M9,         views of r15
                                       1.6 um wide, from y = 1.071 to
                                       236.259 um
-first VSS strap                       x = 2.28 to 3.88 um                     views of r4
-first VDD strap                       x = 5.48 to 7.08 um                     views of r4
-last VDD strap                        x = 297.08 to 298.68 um                 views of r4
-mean clock arrival, ``core_clk``      367.0 ps at SS, 214.9 ps at FF          views of r4
-mean clock arrival, ``pclk``          109.1 ps at SS, 64.5 ps at FF           views of r4
-reference register, ``core_clk``      ``g_engine[0].u_engine.u_reduction.     views of r4
-                                      half_sum_3[3][0][11]$_DFF_P_``
-reference register, ``pclk``          ``u_control.u_apb_regs.                 views of r4
-                                      count_copy[49]$_DFFE_PP_``
-setup slack, worst mode and corner    +13.6 ps                                r4c
-hold slack, worst mode and corner     +11.1 ps                                r4c
-static IR drop                        1.09% on VDD, 1.21% on VSS of 0.7 V     r4c
-share of the 3% drop limit            36% on VDD, 40% on VSS                  r4c
-power at TT, sustained workload       239 mW, with 2 mW for each memory       r4d
-scan chain lengths                    1,841 or 1,842 flops on each            r4
+first VSS strap                       x = 2.28 to 3.88 um                     views of r15
+first VDD strap                       x = 5.48 to 7.08 um                     views of r15
+last VDD strap                        x = 297.08 to 298.68 um                 views of r15
+mean clock arrival, ``core_clk``      356.4 ps at SS, 211.7 ps at FF          views of r15
+mean clock arrival, ``pclk``          88.4 ps at SS, 52.1 ps at FF            views of r15
+reference register, ``core_clk``      ``u_boundary_store.slot_2[2]$_DFF_P_``  views of r15
+reference register, ``pclk``          ``u_control.u_apb_regs.                 views of r15
+                                      count_copy[21]$_DFFE_PP_``
+setup slack, worst mode and corner    +3.2 ps (``func`` at SS)                s3
+hold slack, worst mode and corner     +12.7 ps (``func`` at FF)               s3
+static IR drop, worst rail            2.44% of 0.7 V (17.1 mV)                s3
+share of the 3% drop limit            81%                                     s3
+power at TT, sustained workload       239.6 mW, with 2 mW for each memory     s3
+scan chain lengths                    1,841 or 1,842 flops on each            r15
                                       ``core_clk`` chain, 166 on ``pclk``
-model against flat, largest gap       0.9 ps                                  views of r4
+model against flat, largest gap       0.8 ps                                  views of r15
 ====================================  ======================================  ============
 
 The pins lie in the groups given in the following table, each with the
@@ -87,20 +87,20 @@ describes. The following table gives the result.
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 Port               Clock         Figure                     SS flat  SS model  Diff  FF flat  FF model  Diff
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
-``smp_valid``      ``core_clk``  setup                      -141.0   -141.0    +0.0  -112.5   -112.5    +0.0
-``smp_valid``      ``core_clk``  hold                       234.2    234.2     +0.0  164.4    164.4     +0.0
-``smp_ready``      ``core_clk``  clock to output, latest    590.0    590.9     +0.9  324.1    324.2     +0.1
-``smp_ready``      ``core_clk``  clock to output, earliest  500.5    500.4     -0.1  281.5    281.5     +0.0
-``dec_rx_valid``   ``core_clk``  setup                      -166.3   -166.3    +0.0  -114.8   -114.8    +0.0
-``dec_rx_valid``   ``core_clk``  hold                       259.7    259.7     +0.0  168.0    168.0     +0.0
-``dec_tx_valid``   ``core_clk``  clock to output, latest    522.5    522.8     +0.3  296.1    296.2     +0.1
-``dec_tx_valid``   ``core_clk``  clock to output, earliest  447.0    446.8     -0.2  257.9    257.7     -0.2
-``apb_psel``       ``pclk``      setup                      520.3    520.3     +0.0  237.7    237.7     +0.0
-``apb_psel``       ``pclk``      hold                       -8.1     -8.1      +0.0  10.3     10.3      +0.0
-``apb_prdata[0]``  ``pclk``      clock to output, latest    294.9    295.1     +0.2  150.9    151.0     +0.1
-``apb_prdata[0]``  ``pclk``      clock to output, earliest  248.3    248.2     -0.1  130.3    130.3     +0.0
-``irq``            ``pclk``      clock to output, latest    296.4    296.5     +0.1  152.1    152.0     -0.1
-``irq``            ``pclk``      clock to output, earliest  248.4    248.2     -0.2  131.7    131.7     +0.0
+``smp_valid``      ``core_clk``  setup                      -58.3    -58.3     +0.0  -81.3    -81.3     +0.0
+``smp_valid``      ``core_clk``  hold                       172.5    172.5     +0.0  139.2    139.2     +0.0
+``smp_ready``      ``core_clk``  clock to output, latest    588.1    588.9     +0.8  328.2    328.4     +0.2
+``smp_ready``      ``core_clk``  clock to output, earliest  492.7    492.4     -0.3  283.3    283.2     -0.1
+``dec_rx_valid``   ``core_clk``  setup                      -145.3   -145.3    +0.0  -111.2   -111.2    +0.0
+``dec_rx_valid``   ``core_clk``  hold                       237.4    237.4     +0.0  167.0    167.0     +0.0
+``dec_tx_valid``   ``core_clk``  clock to output, latest    511.8    512.2     +0.4  292.4    292.6     +0.2
+``dec_tx_valid``   ``core_clk``  clock to output, earliest  436.3    436.1     -0.2  254.0    253.9     -0.1
+``apb_psel``       ``pclk``      setup                      549.8    549.8     +0.0  255.8    255.8     +0.0
+``apb_psel``       ``pclk``      hold                       -29.3    -29.3     +0.0  -5.3     -5.3      +0.0
+``apb_prdata[0]``  ``pclk``      clock to output, latest    275.7    275.9     +0.2  138.6    138.7     +0.1
+``apb_prdata[0]``  ``pclk``      clock to output, earliest  231.2    231.1     -0.1  119.3    119.3     +0.0
+``irq``            ``pclk``      clock to output, latest    295.4    295.4     +0.0  145.6    145.6     +0.0
+``irq``            ``pclk``      clock to output, earliest  245.4    245.1     -0.3  126.3    126.3     +0.0
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 
 Times are in ps and count from the clock edge at the block's clock
@@ -425,15 +425,14 @@ given as the slow model's, and with one figure removed.
 10 Open items
 =============
 
-The following items are open in the run table and the sign-off's list
-of pending items today:
+The whole sign-off of the layout that these views come from (run s3)
+gave SIGNOFF PASS. The following item of the project's own remains
+open:
 
-- The last global-route round of r4 leaves 21 tracks over capacity in
-  the north engine band and 49 in the south. Detailed routing then
-  ends with no violation.
-- The whole sign-off has not been run on r4 as one run. The routing
-  check, the proof against the RTL and the clock and constraint checks
-  that r4d did not finish rest on run s2, whose layout differs from r4
-  in the power grid and in the placement and routing that follow it.
-- Memory timing, power and drop rest on the memories' typical-only
-  models (section 7).
+- The last global-route round leaves one track over capacity in the
+  south engine band, on the via-stack column of an M5 strap. Detailed
+  routing ends with no violation, and the sign-off's routing check
+  passes.
+
+Memory timing, power and drop rest on the memories' typical-only
+models (section 7).
