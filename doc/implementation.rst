@@ -454,6 +454,11 @@ Target              Result
 ``picture``         ``final.png`` of the routed block
 ``ci-flow``         the whole flow through the ECO stage, with its run
                     time in ``ci_flow.txt``
+``unit_picture``    the placement coloured by unit (4.5), and with
+                    ``congestion_picture`` a congestion report's overflow
+                    edges over it
+``signoff``         the layout, the views, the project's own checks and
+                    the whole sign-off
 ==================  =======================================================
 
 7.2 Settings
@@ -657,20 +662,28 @@ The memories have no layout and stay empty cells.
 11 Hand-off views
 =================
 
-``make views`` writes the views of the block for a level above it
-into ``views/``, as listed in the following table.
+``make views`` writes the views of the block for a level above it into
+``views/`` of the build folder, as listed in the following table. The
+LEF, the Liberty models and the SDC files are also committed under
+``views/`` of the repository, and the sign-off holds them equal to the
+rebuilt ones (``[[rebuilt]]``). ``make views_update`` copies the built
+ones over the committed ones. The Tomelloso-CPMD integration notes,
+section 9, say how each view is made and what it serves.
 
-=========================  =============================================
-File                       Contents
-=========================  =============================================
-``cpmd.gds``               layout
-``cpmd.lef``               abstract, occupied layers blocked
-``cpmd.v``                 netlist
-``cpmd.spef``              extraction
-``cpmd.sdc``               functional constraints as read, tree built
-``cpmd_slow.lib``          timing model at SS
-``cpmd_fast.lib``          timing model at FF
-=========================  =============================================
+=====================================  =========================================
+File                                   Contents
+=====================================  =========================================
+``cpmd.gds``                           layout, memories empty
+``cpmd.lef``                           abstract, occupied layers blocked, supply
+                                       pins on M9
+``cpmd.v``                             netlist without fill, tap and decap cells
+``cpmd_rcmax.spef``,                   extraction, one RC model for both
+``cpmd_rcmin.spef``
+``cpmd_func.sdc``, ``cpmd_shift.sdc``  constraints of each mode as read on the
+                                       routed block, self-contained
+``cpmd_slow.lib``, ``cpmd_fast.lib``   timing models at SS and FF
+``cpmd_compare.rst``                   models against the flat block
+=====================================  =========================================
 
 Each Liberty view is written in a session of its own corner. With
 both corners loaded the fast view would take the slow clock-to-output.
