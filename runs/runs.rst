@@ -74,4 +74,7 @@ s3     1c3bcee  whole sign-off of    +3.2      0.00      +12.7     0 / 1     0  
                 the release layout                                                              release layout
                 (r15) from a clean
                 clone: PASS
+s3r    1c3bcee  sign-off of s3 with  +3.2      0.00      +12.7     0 / 1     0      23,799      whole sign-off of the
+                the release bars:                                                               release layout
+                PASS
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================

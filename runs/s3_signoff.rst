@@ -106,3 +106,16 @@ judged. The drop is static, with each rail fed over its 28 M9 pin
 shapes. The antenna check had nothing to judge, since the kit has no
 antenna rules. The one track of global-route overflow in the south band
 is the project's own item and is listed in ``signoff/pending``.
+
+5 Release bars
+==============
+
+Run s3r was ``signoff run signoff/cpmd.toml --release -j 8`` on the
+build of s3, in the same clone, with the ``runs/signoff.csv`` that s3
+had written. It took 5,690 s. The record check compared 17 figures
+with those of s3 and passed. Its verdict line was this:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, antenna, levels, faults
