@@ -348,9 +348,20 @@ SIGNOFF_JOBS ?= 2
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff check_final
+.PHONY: signoff check_final power_slow_decoder power_units
 signoff: final views check_final equiv scan_check reset_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
+
+# Power on the partial load, from a second configuration that differs
+# from the first only in its power workload, on the same database.
+power_slow_decoder:
+	signoff run signoff/cpmd_slow_decoder.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/slow_decoder
+
+# Power of a finished power check, by unit, against the final DEF
+POWER_RUN ?= build/signoff/whole
+power_units:
+	python3 scripts/power_by_unit.py $(FINAL)/cpmd.def $(POWER_RUN)/power/instances.tsv \
+	  --lef $(CELL_LEFS) $(SRAM_LEFS) --macro-mw 2.0 --title "Power by unit, $(POWER_RUN)"
 
 check_final:
 	$(MAKE) --no-print-directory check CHECK_DEF=$(FINAL)/cpmd.def
