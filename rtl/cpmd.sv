@@ -58,9 +58,6 @@ module cpmd
 
   logic core_rst_ports;
   logic core_rst;
-  logic gate_test;
-
-  assign gate_test = scan_en | test_mode;
 
   cpmd_reset_sync u_core_reset (
     .clk        (core_clk),
@@ -72,42 +69,65 @@ module cpmd
 
   logic stall;
   logic pass_flush;
-  logic gate_open;
   logic engine_clk [ENGINES];
   logic reest_clk;
   logic xtx_clk;
   logic writer_clk;
   logic writer_enable;
 
-  assign gate_open = ~stall | core_rst | pass_flush;
+  // Each unit gate closes while the link stalls and while its unit is
+  // idle. The idle requests are flops in the scheduler, the exchange
+  // unit and the re-estimator, so each enable is only a few gates deep
+  // behind them, because it is timed to the early clock pin of its gate.
+  logic       engine_wake        [ENGINES];
+  logic       engine_gate_enable [ENGINES];
+  logic [1:0] reest_busy;
+  logic       lanes_busy;
+  logic       engines_awake;
+  logic       reest_gate_enable;
+  logic       xtx_gate_enable;
+  logic       writer_gate_enable;
+
+  always_comb begin
+    engines_awake = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      engines_awake = engines_awake | engine_wake[e];
+    end
+  end
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_gate
+    assign engine_gate_enable[e] = core_rst | pass_flush | (engine_wake[e] & ~stall);
+
     cpmd_clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (gate_open),
-      .test_en    (gate_test),
+      .enable     (engine_gate_enable[e]),
+      .test_en    (scan_en),
       .gated_clk  (engine_clk[e])
     );
   end
 
+  assign reest_gate_enable  = core_rst | pass_flush | ((reest_busy[0] | reest_busy[1]) & ~stall);
+  assign xtx_gate_enable    = core_rst | pass_flush | ((engines_awake | lanes_busy) & ~stall);
+  assign writer_gate_enable = core_rst | writer_enable;
+
   cpmd_clock_gate u_reest_gate (
     .clk        (core_clk),
-    .enable     (gate_open),
-    .test_en    (gate_test),
+    .enable     (reest_gate_enable),
+    .test_en    (scan_en),
     .gated_clk  (reest_clk)
   );
 
   cpmd_clock_gate u_xtx_gate (
     .clk        (core_clk),
-    .enable     (gate_open),
-    .test_en    (gate_test),
+    .enable     (xtx_gate_enable),
+    .test_en    (scan_en),
     .gated_clk  (xtx_clk)
   );
 
   cpmd_clock_gate u_writer_gate (
     .clk        (core_clk),
-    .enable     (writer_enable | core_rst),
-    .test_en    (gate_test),
+    .enable     (writer_gate_enable),
+    .test_en    (scan_en),
     .gated_clk  (writer_clk)
   );
 
@@ -204,6 +224,8 @@ module cpmd
 
   cpmd_sample_store u_sample_store (
     .clk            (core_clk),
+    .rst            (core_rst),
+    .scan_en        (scan_en),
     .stall          (stall),
     .we             (smp_we),
     .we_slot        (smp_we_slot),
@@ -233,7 +255,6 @@ module cpmd
   logic [1:0]  slot_wait;
   logic [1:0]  slot_wait_final;
   logic [1:0]  bnd_clear;
-  logic [1:0]  reest_busy;
   logic        engine_done [ENGINES];
   logic        tx_pass_done;
   logic        reply_done;
@@ -271,6 +292,7 @@ module cpmd
     .bnd_clear        (bnd_clear),
     .reest_busy       (reest_busy),
     .engine_done      (engine_done),
+    .engine_wake      (engine_wake),
     .tx_pass_done     (tx_pass_done),
     .reply_done       (reply_done),
     .reply_done_slot  (reply_done_slot),
@@ -318,7 +340,9 @@ module cpmd
     ) u_engine (
       .clk          (core_clk),
       .gated_clk    (engine_clk[e]),
+      .gate_enable  (engine_gate_enable[e]),
       .rst          (core_rst),
+      .scan_en      (scan_en),
       .stall        (stall),
       .flush        (pass_flush),
       .pass_start   (pass_start),
@@ -364,6 +388,7 @@ module cpmd
   cpmd_boundary_store u_boundary_store (
     .clk        (core_clk),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .stall      (stall),
     .clear      (bnd_clear),
     .req        (bnd_req),
@@ -384,6 +409,8 @@ module cpmd
 
   cpmd_apriori_store u_apriori_store (
     .clk        (core_clk),
+    .rst        (core_rst),
+    .scan_en    (scan_en),
     .stall      (stall),
     .we         (ap_we),
     .we_slot    (ap_we_slot),
@@ -434,6 +461,7 @@ module cpmd
   cpmd_exchange u_exchange (
     .clk              (core_clk),
     .gated_clk        (xtx_clk),
+    .lanes_busy       (lanes_busy),
     .rst_ports        (core_rst_ports),
     .rst              (core_rst),
     .cfg_valid        (cfg_valid),

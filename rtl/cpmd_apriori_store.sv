@@ -6,6 +6,8 @@ module cpmd_apriori_store
   import cpmd_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        stall,
 
   input  logic        we,
@@ -48,12 +50,14 @@ module cpmd_apriori_store
       assign addr      = write_hit ? we_addr : rd_addr[h];
 
       cpmd_mem_apriori u_mem (
-        .clk    (clk),
-        .ce     (write_hit | read_hit),
-        .we     (write_hit),
-        .addr   (addr),
-        .wdata  (we_data),
-        .rdata  (macro_rdata[s][h])
+        .clk     (clk),
+        .rst     (rst),
+        .scan_en (scan_en),
+        .ce      (write_hit | read_hit),
+        .we      (write_hit),
+        .addr    (addr),
+        .wdata   (we_data),
+        .rdata   (macro_rdata[s][h])
       );
 
       // The store has no reset, so inputs still unknown before the

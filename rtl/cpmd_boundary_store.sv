@@ -7,6 +7,7 @@ module cpmd_boundary_store
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         stall,
   input  logic [1:0]   clear,
 
@@ -73,12 +74,14 @@ module cpmd_boundary_store
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     cpmd_mem_wide u_mem (
-      .clk    (clk),
-      .ce     (slot_ce[s]),
-      .we     (slot_we[s]),
-      .addr   (slot_addr[s]),
-      .wdata  (slot_wdata[s]),
-      .rdata  (slot_rdata[s])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      (slot_ce[s]),
+      .we      (slot_we[s]),
+      .addr    (slot_addr[s]),
+      .wdata   (slot_wdata[s]),
+      .rdata   (slot_rdata[s])
     );
   end
 

@@ -9,7 +9,9 @@ module cpmd_engine
 ) (
   input  logic         clk,
   input  logic         gated_clk,
+  input  logic         gate_enable,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         stall,
   input  logic         flush,
 
@@ -60,7 +62,6 @@ module cpmd_engine
   // Pass sequencer
   // ------------------------------------------------------------------
 
-  logic        gate_open;
   logic        launch;
   logic        begin_pass;
   logic        busy;
@@ -78,8 +79,7 @@ module cpmd_engine
   logic        outputs_done;
   logic        port_idle;
 
-  assign gate_open = ~stall | rst | flush;
-  assign finish    = outputs_done & port_idle;
+  assign finish = outputs_done & port_idle;
 
   cpmd_engine_sequencer #(
     .ENGINE_ID (ENGINE_ID)
@@ -150,7 +150,7 @@ module cpmd_engine
   ) u_smp_hold (
     .clk       (clk),
     .rst       (rst),
-    .open      (gate_open),
+    .open      (gate_enable),
     .data_in   (smp_rd_data),
     .data_out  (smp_held)
   );
@@ -402,12 +402,14 @@ module cpmd_engine
     assign addr      = write_hit ? {fwd_step[4:0], fwd_stream} : {back_step[4:0], back_stream};
 
     cpmd_mem_wide u_stack (
-      .clk    (clk),
-      .ce     ((write_hit | read_hit) & ~stall),
-      .we     (write_hit),
-      .addr   (addr),
-      .wdata  (stack_wdata),
-      .rdata  (stack_rdata[m])
+      .clk     (clk),
+      .rst     (rst),
+      .scan_en (scan_en),
+      .ce      ((write_hit | read_hit) & ~stall),
+      .we      (write_hit),
+      .addr    (addr),
+      .wdata   (stack_wdata),
+      .rdata   (stack_rdata[m])
     );
 
     a_stack_port: assert property (
@@ -447,7 +449,7 @@ module cpmd_engine
   ) u_stack_hold (
     .clk       (clk),
     .rst       (rst),
-    .open      (gate_open),
+    .open      (gate_enable),
     .data_in   (stack_word),
     .data_out  (stack_held)
   );

@@ -7,6 +7,7 @@ module cpmd_exchange
 (
   input  logic                 clk,
   input  logic                 gated_clk,
+  output logic                 lanes_busy,
   input  logic                 rst_ports,
   input  logic                 rst,
   input  logic                 cfg_valid,
@@ -138,6 +139,7 @@ module cpmd_exchange
   logic                 beat_valid [ENGINES];
   logic                 beat_slot  [ENGINES];
   logic [LINK_BITS-1:0] beat_data  [ENGINES];
+  logic                 lane_busy  [ENGINES];
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_lane
     cpmd_tx_lane u_lane (
@@ -152,8 +154,29 @@ module cpmd_exchange
       .step_la_lo  (step_la_lo[e]),
       .beat_valid  (beat_valid[e]),
       .beat_slot   (beat_slot[e]),
-      .beat_data   (beat_data[e])
+      .beat_data   (beat_data[e]),
+      .busy        (lane_busy[e])
     );
+  end
+
+  // Clock request of the lanes and the FIFO entries. A step reaches a
+  // lane only while some engine has its own request up, and that opens
+  // the gate at the top long before the first step, so the register
+  // here only has to follow steps already inside.
+  logic lanes_next;
+
+  always_comb begin
+    lanes_next = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      lanes_next = lanes_next | step_valid[e] | lane_busy[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lanes_busy <= 1'b0;
+    else
+      lanes_busy <= lanes_next;
   end
 
   // ------------------------------------------------------------------
@@ -162,6 +185,7 @@ module cpmd_exchange
 
   cpmd_tx_link u_tx_link (
     .clk           (clk),
+    .gated_clk     (gated_clk),
     .rst_ports     (rst_ports),
     .rst           (rst),
     .link_up       (link_up),

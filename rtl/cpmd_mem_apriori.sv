@@ -4,6 +4,8 @@
 
 module cpmd_mem_apriori (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -14,12 +16,22 @@ module cpmd_mem_apriori (
   logic [63:0] macro_rdata;
   logic        read_taken;
 
+  // Macro clock, open in access cycles alone
+  logic macro_clk;
+
+  cpmd_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (ce | rst),
+    .test_en    (scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce)
   );
 

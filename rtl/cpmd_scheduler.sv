@@ -37,6 +37,7 @@ module cpmd_scheduler
   input  logic [1:0]  reest_busy,
 
   input  logic        engine_done [ENGINES],
+  output logic        engine_wake [ENGINES],
   input  logic        tx_pass_done,
   input  logic        reply_done,
   input  logic        reply_done_slot,
@@ -457,6 +458,33 @@ module cpmd_scheduler
         slot_first[d] <= go_first;
         slot_final[d] <= go_final;
       end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Engine clock requests
+  // ------------------------------------------------------------------
+
+  // An engine's request rises in the first cycle that a decoding slot
+  // is in D_HOLD, at least one cycle before the pass_start that
+  // follows, and falls after the engine's own done pulse. pass_near
+  // takes every way into D_HOLD as well as the slots already there, so
+  // the register is up in every cycle of that state.
+  logic [DSLOTS-1:0] slot_hold;
+  logic              pass_near;
+
+  for (genvar d = 0; d < DSLOTS; d++) begin : g_hold
+    assign slot_hold[d] = (dstate[d] == D_HOLD);
+  end
+
+  assign pass_near = (|slot_hold) | assign_go | (|answer_reply) | pass_pending;
+
+  for (genvar e = 0; e < ENGINES; e++) begin : g_wake
+    always_ff @(posedge clk) begin
+      if (rst || link_down)
+        engine_wake[e] <= 1'b0;
+      else
+        engine_wake[e] <= pass_near | (engine_wake[e] & ~engine_now[e]);
     end
   end
 

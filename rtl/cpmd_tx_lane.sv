@@ -18,7 +18,8 @@ module cpmd_tx_lane
 
   output logic                 beat_valid,
   output logic                 beat_slot,
-  output logic [LINK_BITS-1:0] beat_data
+  output logic [LINK_BITS-1:0] beat_data,
+  output logic                 busy
 );
 
   function automatic logic [7:0] scale(input logic [13:0] extrinsic);
@@ -163,5 +164,14 @@ module cpmd_tx_lane
       beat_data <= {held_llr[out_stream], out_lo, out_hi, out_symbol[9:1]};
     end
   end
+
+  // ------------------------------------------------------------------
+  // Clock request
+  // ------------------------------------------------------------------
+
+  // A step in any stage, or a beat not yet taken by the FIFO, needs the
+  // next gated edge. A held odd symbol does not, because its partner
+  // arrives as a new step.
+  assign busy = extrinsic_valid | scaled_valid | out_valid | beat_valid;
 
 endmodule

@@ -6,6 +6,7 @@ module cpmd_tx_link
   import cpmd_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 gated_clk,
   input  logic                 rst_ports,
   input  logic                 rst,
   input  logic                 link_up,
@@ -99,7 +100,10 @@ module cpmd_tx_link
   assign head       = entry[read_ptr];
   assign fill_next  = fill + 5'(push) - 5'(pop);
 
-  always_ff @(posedge clk) begin
+  // The entries are on the lanes' gate, which is open in every push
+  // cycle, because push needs a lane's beat_valid. Pointers, fill and
+  // pass count stay on clk, because a pop can fall in a stall.
+  always_ff @(posedge gated_clk) begin
     if (push)
       entry[write_ptr] <= push_entry;
   end

@@ -119,7 +119,9 @@ module cpmd_engine_tb;
     ) u_engine (
       .clk          (clk),
       .gated_clk    (gated_clk),
+      .gate_enable  (~stall | rst | flush),
       .rst          (rst),
+      .scan_en      (1'b0),
       .stall        (stall),
       .flush        (flush),
       .pass_start   (pass_start),

@@ -52,9 +52,15 @@ module cpmd_reestimator_tb;
   logic         bnd_gnt = 1'b0;
   logic [255:0] bnd_rdata = '0;
 
+  // Same enable as the re-estimator gate at the block top: open from a
+  // pass start until the slot's accumulation and update are over.
+  logic gate_enable;
+
+  assign gate_enable = rst | flush | ((busy[0] | busy[1]) & ~stall);
+
   cpmd_clock_gate u_gate (
     .clk       (clk),
-    .enable    (~stall | rst | flush),
+    .enable    (gate_enable),
     .test_en   (1'b0),
     .gated_clk (gated_clk)
   );
@@ -589,6 +595,59 @@ module cpmd_reestimator_tb;
   end
 
   // ------------------------------------------------------------------
+  // Gate in time for the steps
+  // ------------------------------------------------------------------
+
+  // A step is taken at an edge without stall. The gate must be open in
+  // that cycle, and in the cycle before unless the step follows another
+  // step or a stall. Inputs change 1 ps after the rising edge, so the
+  // values seen at the edge are those of the cycle ending there. Idle
+  // cycles are those with the gate closed and no stall.
+  int   steps_seen   = 0;
+  int   first_steps  = 0;
+  int   gate_wakes   = 0;
+  int   gate_closed  = 0;
+  logic step_before  = 1'b0;
+  logic open_before  = 1'b1;
+  logic stall_before = 1'b0;
+  bit   closed_since = 1'b0;
+
+  always @(posedge clk) begin
+    logic step_now;
+    step_now = 1'b0;
+    for (int e = 0; e < ENGINES; e++) begin
+      step_now = step_now | (step_valid[e] === 1'b1);
+    end
+    step_now = step_now & (stall === 1'b0);
+
+    if (!rst) begin
+      if (gate_enable !== 1'b1 && stall !== 1'b1) begin
+        gate_closed++;
+        closed_since = 1'b1;
+      end
+      if (step_now) begin
+        steps_seen++;
+        if (gate_enable !== 1'b1) begin
+          fail($sformatf("cycle %0d: step with the gate closed", cycle));
+        end
+        if (!step_before) begin
+          first_steps++;
+          if (closed_since) begin
+            gate_wakes++;
+          end
+          if (!open_before && !stall_before) begin
+            fail($sformatf("cycle %0d: gate closed in the cycle before a first step", cycle));
+          end
+        end
+        closed_since = 1'b0;
+      end
+    end
+    step_before  = step_now;
+    open_before  = gate_enable === 1'b1;
+    stall_before = stall === 1'b1;
+  end
+
+  // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
 
@@ -634,6 +693,11 @@ module cpmd_reestimator_tb;
              windows_checked, words_checked, stalled, cycle);
     $display("clamped windows: phase %0d, timing %0d, amplitude %0d", clamps_phase,
              clamps_timing, clamps_amp);
+    $display("gate: %0d steps, %0d first steps, %0d after an idle gate, %0d idle cycles",
+             steps_seen, first_steps, gate_wakes, gate_closed);
+    if (gate_wakes == 0 || gate_closed == 0) begin
+      fail("the gate never closed ahead of a step");
+    end
     if (words_checked == 0 || queued == 0 || overlaps == 0
         || clamps_phase == 0 || clamps_timing == 0 || clamps_amp == 0) begin
       fail("coverage too thin");
