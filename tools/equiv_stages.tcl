@@ -10,3 +10,6 @@ proc synthesize {args} {
 }
 
 source [file join [file dirname [info script]] synth.tcl]
+
+# Hints on the registers behind inferred clock gates, beside the stages
+write_hints $::env(SYNTH_STAGES)

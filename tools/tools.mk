@@ -53,10 +53,18 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* \
 # Synthesis
 # --------------------------------------------------------------------
 
+# Register clock gates. The cell is freed from the ICG* bar for
+# synthesis alone, and is the one that the simulation models cover.
+# A gate takes 8 to 32 register bits, a group that one leaf buffer of
+# the clock tree would drive, so a gate stands in for that buffer.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_R
+CLOCK_GATE_BITS := 8 32
+
 synth_env = SYNTH_TOP=cpmd SYNTH_OUT=$(1) SYNTH_THREADS=$(THREADS) \
             SYNTH_CELL_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
             SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS)" \
-            SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(abspath $(3))
+            SYNTH_DONT_USE="$(DONT_USE)" SYNTH_FILES="$(abspath $(2))" SYNTH_SDC=$(abspath $(3)) \
+            SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_BITS="$(CLOCK_GATE_BITS)"
 
 run_synthesis = $(synth_env) $(GATESYN) tools/synth.tcl > $(1)/synth.log 2>&1 || \
                 { tail -20 $(1)/synth.log; exit 1; }
