@@ -1,5 +1,5 @@
 # ====================================================================
-# scan_swap.tcl  Swap flops for SDFH and SDFL scan flops
+# scan_swap.tcl  Scan flops, and clock gates on scan_en
 # ====================================================================
 
 set block [ord::get_db_block]
@@ -63,3 +63,65 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 922 "scan_swap: $swapped flops swapped, [llength $kept] kept out: [lsort $kept]"
+
+# --------------------------------------------------------------------
+# Clock gate test enables
+# --------------------------------------------------------------------
+
+# Gates made by synthesis come with SE tied low. Each is moved onto the
+# enable, and a tie cell left with no load goes with its net. An SE on
+# any other driver is a fault of the netlist and stops the flow.
+proc tie_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+# The gates are listed first, since tie cells go inside the loop.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set hooked 0
+foreach inst $gates {
+  set se [$inst findITerm SE]
+  if {$se eq "NULL"} {
+    utl::error FLW 923 "scan_swap: clock gate [$inst getName] has no SE pin"
+  }
+  set net [$se getNet]
+  if {$net eq $enable_net} {
+    continue
+  }
+  set tie ""
+  if {$net ne "NULL"} {
+    set tie [tie_driver $net]
+    if {$tie eq ""} {
+      utl::error FLW 924 "scan_swap: SE of clock gate [$inst getName] is on [$net getName], not on a tie cell"
+    }
+  }
+  $se disconnect
+  $se connect $enable_net
+  if {$tie ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  incr hooked
+}
+
+foreach inst $gates {
+  set se [$inst findITerm SE]
+  if {$se eq "NULL" || [$se getNet] ne $enable_net} {
+    utl::error FLW 925 "scan_swap: SE of clock gate [$inst getName] is not on $::env(SCAN_ENABLE_PORT)"
+  }
+}
+
+utl::info FLW 926 "scan_swap: [llength $gates] clock gates with SE on $::env(SCAN_ENABLE_PORT), $hooked of them moved from a tie cell"
