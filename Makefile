@@ -372,3 +372,4 @@ include tools/equivalence.mk
 include scripts/scan_shift/scan_check.mk
 include tools/reset_sim.mk
 include tools/mutant_proofs.mk
+include tools/gating.mk

@@ -21,12 +21,13 @@ ci-layout:
 	  GATE_DRC=$$(test -f $(ECO)/eco_drc.rpt && echo $(ECO)/eco_drc.rpt || echo $(GATE_DRC))
 
 # --------------------------------------------------------------------
-# Bench, coverage and mutants on the RTL
+# Bench, coverage, mutants and gate checks on the RTL
 # --------------------------------------------------------------------
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) --no-print-directory gate_check GATING_JOBS=2
 
 # --------------------------------------------------------------------
 # Constraints and taps on the placed layout
