@@ -349,7 +349,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff check_final power_slow_decoder power_units
-signoff: final views check_final equiv scan_check reset_check
+signoff: final views check_final equiv scan_check scan_capture reset_check gate_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
 
 # Power on the partial load, from a second configuration that differs

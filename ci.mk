@@ -76,4 +76,4 @@ ci-gate:
 # Own checks of the layout and the netlist
 # --------------------------------------------------------------------
 
-ci-checks: check scan_check reset_check
+ci-checks: check scan_check scan_capture reset_check

@@ -560,6 +560,19 @@ def chain_faults(graph, chains, arguments):
     return faults
 
 
+def write_chain_table(chains, path):
+    """The table that the harnesses read, and the flop names beside it."""
+    with open(path, "w") as table:
+        for chain in chains:
+            steps = " ".join(("R" if flop["edge"] == "rise" else "F") + str(flop["invert"])
+                             for flop in chain["flops"])
+            table.write(f"{chain['index']} {chain['clock']} {len(chain['flops'])} {chain['head']} {steps}\n")
+    with open(path + ".names", "w") as names:
+        for chain in chains:
+            for position, flop in enumerate(chain["flops"]):
+                names.write(f"{chain['index']} {position} {flop['name']}\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -599,15 +612,7 @@ def main():
             print(f"trace_chains: FAIL {fault}", file=sys.stderr)
         return 1
 
-    with open(arguments.out, "w") as table:
-        for chain in chains:
-            steps = " ".join(("R" if flop["edge"] == "rise" else "F") + str(flop["invert"])
-                             for flop in chain["flops"])
-            table.write(f"{chain['index']} {chain['clock']} {len(chain['flops'])} {chain['head']} {steps}\n")
-    with open(arguments.out + ".names", "w") as names:
-        for chain in chains:
-            for position, flop in enumerate(chain["flops"]):
-                names.write(f"{chain['index']} {position} {flop['name']}\n")
+    write_chain_table(chains, arguments.out)
     return 0
 
 
