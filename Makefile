@@ -99,11 +99,26 @@ place_repair: place
 cts: place
 	@if [ $(CTS_KEY) -nt $(RESULTS)/4_1_cts.odb ]; then rm -f $(RESULTS)/4_1_cts.odb; fi
 	$(call orfs,$(BUILD)/orfs,$(RESULTS)) cts
+	$(call tree_report,cts,$(RESULTS)/4_1_cts.odb,)
+
+# Mean clock arrival, port registers and clock gates of a stage, one
+# corner a session
+tree_report = $(foreach corner,slow fast,mkdir -p $(BUILD)/tree && \
+  TREE_CORNER=$(corner) TREE_OUT=$(abspath $(BUILD))/tree/$(1)_$(corner).txt TREE_DB=$(abspath $(2)) \
+  TREE_SPEF=$(3) TREE_SDC=$(abspath $(FUNC_SDC)) TREE_LIBS="$(LIBS_$(corner))" \
+  $(call run_layout_tcl,flow/tree_report.tcl) > $(BUILD)/tree/$(1)_$(corner).log 2>&1 || \
+  { tail -20 $(BUILD)/tree/$(1)_$(corner).log; exit 1; }; cat $(BUILD)/tree/$(1)_$(corner).txt;)
 
 # Global route, detailed route and fill. The global route stage also
 # records the overflow in each engine band.
+# The router writes its final congestion report only where overflow is
+# left, so the reports of an earlier global route are removed whenever
+# it runs again. Otherwise the engine-band measurement of a build folder
+# that is used twice can read a stale last round.
 route: cts
 	@if [ $(ROUTE_KEY) -nt $(RESULTS)/5_1_grt.odb ]; then rm -f $(RESULTS)/5_1_grt.odb; fi
+	@if [ ! -f $(RESULTS)/5_1_grt.odb ] || [ $(RESULTS)/4_cts.odb -nt $(RESULTS)/5_1_grt.odb ]; then \
+	  rm -f $(REPORTS)/congestion*.rpt $(REPORTS)/band_overflow.txt; fi
 	$(call orfs,$(BUILD)/orfs,$(RESULTS)) route
 
 # The flow's final report: database, extraction and netlist of the
@@ -132,6 +147,7 @@ $(ECO)/cpmd.odb: $(ECO_KEY) $(RESULTS)/6_final.odb
 
 # Where sign-off takes them: the DEF, the GDS and the netlist
 final: eco $(FINAL)/cpmd.gds
+	$(call tree_report,final,$(ECO)/cpmd.odb,$(abspath $(ECO))/cpmd.spef)
 
 $(FINAL)/cpmd.def: $(ECO)/cpmd.odb
 	mkdir -p $(FINAL)

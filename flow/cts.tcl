@@ -44,7 +44,8 @@ read_flow_constraints
 # --------------------------------------------------------------------
 
 # The nets of the free-running tree, from the port through the tree's
-# buffers. Gated branches stay out, since the memories run free.
+# buffers. Branches behind register gates stay out, since a memory's
+# own gate is the only gate on its clock.
 proc free_tree {port_net} {
   set nets [list $port_net]
   set found {}
@@ -87,14 +88,16 @@ proc mean_register_arrival {nets} {
 # Memories onto the register tree
 # --------------------------------------------------------------------
 
-# Each memory clock pin hangs on the tree net whose arrival lies the
-# offset ahead of the registers' mean. The offset covers the memories'
-# 50 ps of input hold at the fast corner, where most of the hold repair
-# would otherwise go. The early nets lie far from most memories, and a
-# long lone wire into the 25 fF clock pin would cost over 100 ps, so
-# each memory gets a chain of buffers of its own from a tap on that
-# net, one every few tens of microns. The tree net sees one pin more
-# and keeps its other loads where the tree put them.
+# Each memory clock hangs on the tree net whose arrival lies the
+# offset ahead of the registers' mean, as timed at the macro pin. A
+# gated memory hangs by its gate's clock pin, so the gate's delay
+# counts within the offset. The offset covers the memories' 50 ps of
+# input hold at the fast corner, where most of the hold repair would
+# otherwise go. The early nets lie far from most memories, and a long
+# lone wire into the 25 fF clock pin would cost over 100 ps, so each
+# memory gets a chain of buffers of its own from a tap on that net,
+# one every few tens of microns. The tree net sees one pin more and
+# keeps its other loads where the tree put them.
 set offset  $::env(CTS_MEMORY_OFFSET)
 set reach   [expr {round($::env(CTS_MEMORY_REACH) * $dbu)}]
 set ::memory_buffer [[ord::get_db] findMaster $::env(CTS_MEMORY_BUFFER)]
@@ -104,7 +107,7 @@ set ::dbu_per_micron $dbu
 
 set trees [dict create]
 foreach item $::cpmd_memory_clocks {
-  lassign $item inst_name net_name
+  lassign $item inst_name net_name gate_name
   if {![dict exists $trees $net_name]} {
     set nets [free_tree [$block findNet $net_name]]
     dict set trees $net_name [list $nets [mean_register_arrival $nets]]
@@ -114,8 +117,9 @@ foreach item $::cpmd_memory_clocks {
 # Tree nets within reach of a memory pin, each as {net arrival
 # distance tap}, with the tap at the net's pin nearest the memory,
 # ranked by a guess of the arrival that they would give through the
-# chain: about 0.45 ps a micron at the fast corner.
-proc candidate_nets {nets px py target reach} {
+# chain and the memory's gate: the chain's delay a micron at the fast
+# corner, and the gate's delay as last timed.
+proc candidate_nets {nets px py target reach gate_delay} {
   set found {}
   foreach net $nets {
     set driver [driver_iterm $net]
@@ -131,10 +135,43 @@ proc candidate_nets {nets px py target reach} {
     }
     if {$distance > $reach} continue
     set arrival [early_arrival $driver]
-    set guess [expr {$arrival + 15.0 + 0.45 * $distance / $::dbu_per_micron}]
+    set guess [expr {$arrival + 15.0 + $gate_delay + $::env(CTS_MEMORY_DELAY) * $distance / $::dbu_per_micron}]
     lappend found [list $net $arrival $distance $tap [expr {abs($guess - $target)}]]
   }
   return [lsort -real -index 4 $found]
+}
+
+# A memory gate goes just outside the macro's halo, level with the
+# macro's clock pin, on the side nearest it, and the chain ends at its
+# clock pin. The gate drives the macro through one buffer beside it,
+# because an ICGx1 into the 25 fF clock pin takes about 70 ps at the
+# fast corner, most of the offset.
+proc place_gate {index gate macro_pin} {
+  set box [[$macro_pin getInst] getBBox]
+  lassign [iterm_centre $macro_pin] px py
+  set clear [expr {round(2.5 * $::dbu_per_micron)}]
+  set width [expr {[[$gate getMaster] getWidth] + [$::memory_buffer getWidth]}]
+  set height [[$gate getMaster] getHeight]
+  set sides [list \
+    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $clear - $width}] $py] \
+    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $clear}] $py] \
+    [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $clear - $height}]] \
+    [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $clear}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] gap x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  set gated [$macro_pin getNet]
+  set driver [odb::dbInst_create $::block_handle $::memory_buffer "memory_clock_${index}_gated"]
+  $driver setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block_handle "memory_clock_${index}_net_gated"]
+  $net setSigType CLOCK
+  $gated setSigType CLOCK
+  $macro_pin disconnect
+  [$driver findITerm A] connect $gated
+  [$driver findITerm Y] connect $net
+  $macro_pin connect $net
 }
 
 # The chain from a tap to a memory pin, along x and then along y, with
@@ -183,8 +220,23 @@ proc chain_memory {index pin net tap} {
 # mean, so the search runs twice, the second time against the mean
 # that the first left.
 set ::block_handle $block
+set gate_delays [dict create]
+set index 0
+foreach item $::cpmd_memory_clocks {
+  lassign $item inst_name net_name gate_name
+  if {$gate_name ne ""} {
+    place_gate $index [$block findInst $gate_name] [[$block findInst $inst_name] findITerm clk]
+
+    # Gate and buffer at the fast corner, until the first chain is timed
+    dict set gate_delays $inst_name 35.0
+  } else {
+    dict set gate_delays $inst_name 0.0
+  }
+  incr index
+}
+
 set record [open $reports/cts_memories.txt w]
-puts $record [format "%-56s %5s %8s %8s %8s %8s %6s  %s" memory pass target net_at memory_at distance chain tree_net]
+puts $record [format "%-56s %5s %8s %8s %8s %8s %6s %6s  %s" memory pass target net_at memory_at distance chain gate tree_net]
 foreach pass {1 2} {
   if {$pass > 1} {
     dict for {net_name tree} $trees {
@@ -193,16 +245,21 @@ foreach pass {1 2} {
   }
   set index 0
   foreach item $::cpmd_memory_clocks {
-    lassign $item inst_name net_name
+    lassign $item inst_name net_name gate_name
     lassign [dict get $trees $net_name] nets mean
     set target [expr {$mean - $offset}]
     set pin [[$block findInst $inst_name] findITerm clk]
-    lassign [iterm_centre $pin] px py
+    set feed_pin $pin
+    if {$gate_name ne ""} {
+      set feed_pin [[$block findInst $gate_name] findITerm CLK]
+    }
+    lassign [iterm_centre $feed_pin] px py
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [candidate_nets $nets $px $py $target $reach] 0 7] {
+    set gate_delay [dict get $gate_delays $inst_name]
+    foreach candidate [lrange [candidate_nets $nets $px $py $target $reach $gate_delay] 0 7] {
       lassign $candidate net arrival distance tap
-      chain_memory $index $pin $net $tap
+      chain_memory $index $feed_pin $net $tap
       set at [early_arrival $pin]
       if {abs($at - $target) < $best_error} {
         set best_error [expr {abs($at - $target)}]
@@ -214,9 +271,13 @@ foreach pass {1 2} {
       utl::error FLW 953 "cts: no tree net within reach of $inst_name"
     }
     lassign $best net arrival distance tap at
-    set count [chain_memory $index $pin $net $tap]
-    puts $record [format "%-56s %5d %8.1f %8.1f %8.1f %8.1f %6d  %s" $inst_name $pass $target $arrival $at \
-      [expr {double($distance) / $dbu}] $count [$net getName]]
+    set count [chain_memory $index $feed_pin $net $tap]
+    if {$gate_name ne ""} {
+      set gate_delay [expr {$at - [early_arrival $feed_pin]}]
+      dict set gate_delays $inst_name $gate_delay
+    }
+    puts $record [format "%-56s %5d %8.1f %8.1f %8.1f %8.1f %6d %6.1f  %s" $inst_name $pass $target $arrival $at \
+      [expr {double($distance) / $dbu}] $count $gate_delay [$net getName]]
     incr index
   }
 }
@@ -231,14 +292,14 @@ dict for {net_name tree} $trees {
   dict set means $net_name [mean_register_arrival [lindex $tree 0]]
 }
 foreach item $::cpmd_memory_clocks {
-  lassign $item inst_name net_name
+  lassign $item inst_name net_name gate_name
   set mean [dict get $means $net_name]
   set at [early_arrival [[$block findInst $inst_name] findITerm clk]]
   puts $record [format "%-56s early arrival %8.1f, %6.1f ahead of the registers' mean %8.1f" \
     $inst_name $at [expr {$mean - $at}] $mean]
 }
 close $record
-utl::info FLW 954 "cts: [llength $::cpmd_memory_clocks] memory clock pins on the register tree"
+utl::info FLW 954 "cts: [llength $::cpmd_memory_clocks] memory clocks on the register tree"
 
 # --------------------------------------------------------------------
 # Repair
