@@ -90,3 +90,45 @@ S4    After an APB reset alone, the core and      medium    The end of the APB r
                                                             first pass; no APB transfer completes
                                                             before the handover.
 ====  ==========================================  ========  ======================================  ============================
+
+4 Review of the clock gating
+============================
+
+The power plan of release 1.1 (clock gating alone) had a review of its
+own, in the same way as the first. Its cases are listed in the
+following table.
+
+====  ==========================================  ========  ======================================  ============================
+No.   Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R13   Idle gating loses pin events. With the      high      Port capture registers, credit and      ``workload``, ``min_credit``,
+      transmit side gated while no beat is                  owed-credit counters, link state,       ``link_reset`` and
+      ready, the decoder's 16 credit pulses                 ``smp_ready`` logic and read capture    ``cut_frame`` on RTL and
+      after link-up are never counted and the               stay on the free-running clock. Gates   netlists (gatesim);
+      first pass stalls for ever. Owed credits              close only stages behind them, enabled  ``make gate_check``
+      are never returned, a drop of                         by the captured valid.
+      ``dec_peer_up`` is missed, and the first
+      word of a frame is lost if the writer's
+      capture is gated.
+R14   The re-estimator gated "outside its         high      The gate is open from a pass's start    ``workload``, ``early_stop``;
+      update" never runs its per-step                       until the accumulation is complete,     unit bench
+      measurement, so the accumulation never                and through the update.                 ``cpmd_reestimator_tb``
+      completes and the scheduler never starts
+      the next pass.
+R15   Wrong cause for the decoder-link slack.     medium    Mean arrival capped at 1.0's at SS and  sign-off checks ``slack``
+      The hold buffers on the link inputs come              FF, a gate replaces a tree level; link  and ``clocks``; the clock
+      from the derating of about 210 ps of                  port registers on ungated branches      tree report of each layout
+      latency, 8 ps of uncertainty and the                  within 7.5 ps; the ``dec_tx_credit``    run
+      flow's hold margin against a minimum                  budget written into the
+      input delay of 0. A gate that adds a tree             implementation document.
+      level raises the mean latency and costs
+      about 6 ps of setup on ``dec_tx_credit``.
+R16   With ``SE`` tied to ``scan_en |             medium    ``SE`` of every gate from ``scan_en``   ``make scan_check``,
+      test_mode`` every gate is open in                     alone.                                  ``make scan_capture``
+      capture, so a stuck enable, which stops a
+      memory's clock, is never observed.
+R17   One sign-off run takes one power            medium    A second configuration that differs     runs w1, w5 and the power
+      workload, and 1.0 recorded no power on                only in its power workload, run with    runs of release 1.1
+      ``slow_decoder``, so the partial-load                 ``--only power`` on 1.0's layout and
+      target had no figure behind it.                       1.1's.
+====  ==========================================  ========  ======================================  ============================

@@ -300,19 +300,20 @@ released to the detailed placer, which moves them little.
 4.5 Placement by unit
 ---------------------
 
-In run r4 (Figure 1), samples are read from the west sample memories
-by the sample holds and front ends, and each band's forward branch
-metrics and forward recursion stand in its east quarter, beside the
-boundary memory. The backward branch metrics, backward recursion and
-reduction fill the middle of the band, inward of the stack pair, and
-the two backward recursions meet at x 150 to 190 um. The exchange
-unit's receive link is at the east pins, while its transmit lanes were
-placed west of the centre, next to the front ends.
+In run s5 (Figure 1), the layout of release 1.1, samples are read
+from the west sample memories by the sample holds and front ends, and
+each band's forward branch metrics and forward recursion stand in its
+east quarter, beside the boundary memory. The backward branch metrics,
+backward recursion and reduction fill the middle of the band, inward
+of the stack pair, and the two backward recursions meet at x 150 to
+190 um. The exchange unit's receive link and transmit lanes are at the
+east pins, between the a-priori memories, with the re-estimator west of
+them.
 
 .. figure:: images/cpmd_units.png
    :width: 100%
 
-   Figure 1. Standard cells of run r4 (final DEF) coloured by unit,
+   Figure 1. Standard cells of run s5 (final DEF) coloured by unit,
    engine 0 in the full shade and engine 1 in the light one. Fill,
    decap and tap cells are left out. Synthesis names only flops and
    kept instances by hierarchy, so every other cell is given the unit
@@ -518,34 +519,114 @@ the registers on port paths then leave the 5% (37 ps) of the mean
 arrival that the sign-off allows. Gated branches are balanced against
 the free-running ones.
 
-8.2 Memories
+8.2 Clock gates
+---------------
+
+The design has 93 clock gates, all ``ICGx1_ASAP7_75t_R`` cells on
+``core_clk``, as listed in the following table. None stands behind
+another, so a gate takes the place of a level of the tree. The
+specification (2.3) gives each gate's enable.
+
+=====================  =====  =====================================  ==========================
+Gate                   Count  Sinks                                  Placement
+=====================  =====  =====================================  ==========================
+memory gates           16     one macro clock pin each, through one  beside the macro's clock
+                              ``BUFx8``                              pin, outside its halo
+engine gates           2      about 9,570 registers each             centroid of the sinks
+re-estimator gate      1      about 1,830 registers                  centroid of the sinks
+exchange gate          1      about 350 registers                    centroid of the sinks
+sample writer gate     1      the packing registers                  centroid of the sinks
+synthesis gates        72     8 to 32 registers each                 centroid of the sinks
+=====================  =====  =====================================  ==========================
+
+The unit and synthesis gates are moved to the centroid of their
+registers before the tree is built, and the tree builder builds a tree
+behind each. The tree builder may clone gates (``-clone_clock_gates``),
+but cloned none in the runs of release 1.1.
+
+8.3 Memories
 ------------
 
 The tree builder would put the memories on a macro tree of their own,
-clocked far from the registers. Their clock pins are therefore taken
-off the clock net before the tree is built and hung on the register
-tree after it, 55 ps ahead of the registers' mean arrival at FF. The
-offset covers the memories' 50 ps of input hold, about 2,700 inputs
-that would otherwise take most of the hold repair. It costs the paths
-into the memories about 100 ps at SS and gives the same to the read
-paths, whose 218 ps clock-to-output binds.
+clocked far from the registers. Each memory's clock gate therefore
+leaves the clock net before the tree is built, and its ``CLK`` pin is
+hung on the register tree after it, so that the macro's pin lies
+55 ps ahead of the registers' mean arrival at FF. The offset is timed
+at the macro's pin, behind its gate. It covers the memories' 50 ps of
+input hold, about 2,700 inputs that would otherwise take most of the
+hold repair. It costs the paths into the memories about 100 ps at SS
+and gives the same to the read paths, whose 218 ps clock-to-output
+binds.
 
-The early tree nets lie near the middle of the die, far from most
-memories, and a lone wire of 150 um into the 25 fF clock pin would add
-over 100 ps. Each memory therefore gets a chain of ``BUFx8`` buffers of
-its own, one every 35 um, from a tap at the tree net's pin nearest the
-memory. The tree net sees one pin more and its other loads stay as
-the tree builder left them. For each memory the eight nets whose
-guessed arrival lies nearest the target are tried, timed, and the best
-kept. The search runs twice, since every chain moves the registers'
-mean a little. The arrivals are recorded in ``cts_memories.txt``.
+The gate stands beside its macro's clock pin and drives it through one
+``BUFx8``, because the ``ICGx1`` alone took 73.5 ps into the 25 fF
+clock pin at FF. Gate and buffer take about 35 ps. The early tree nets
+lie near the middle of the die, far from most memories, and a lone wire
+of 150 um would add over 100 ps. Each memory therefore gets a chain of
+``BUFx8`` buffers of its own, one every 70 um, from a tap at the tree
+net's pin nearest the memory to its gate. A stage of 70 um costs about
+0.35 ps/um at FF, and one of 35 um cost 0.63 ps/um, which left the far
+sample memories late once the gate took its share. For each memory the
+eight nets whose guessed arrival, gate included, lies nearest the
+target are tried, timed, and the best kept. The search runs twice, since every
+chain moves the registers' mean a little. The arrivals are recorded in
+``cts_memories.txt``.
 
-8.3 Repair
+8.4 Repair
 ----------
 
 After the memories hang on the tree the constraints are read again
 with ``clock_tree_built`` set (2.5), and setup and hold are repaired
 at both corners in place of the stage's own repair.
+
+8.5 Mean arrival and the link budget
+------------------------------------
+
+The port budgets count from the mean clock arrival at the registers,
+so the clock gating may not raise it. ``tree_report.tcl`` times the
+tree after the clock tree stage and after the ECO, one corner a
+session, and writes the figures of the following table to
+``build/cpmd/tree/``. It stops when a section finds nothing to measure.
+
+==============================  ==============  ==============  ========
+Figure                          release 1.0     release 1.1     Limit
+                                (r15)           (s5)
+==============================  ==============  ==============  ========
+mean arrival at SS              356.4 ps        342.0 ps        356 ps
+mean arrival at FF              211.7 ps        204.4 ps        212 ps
+``dec_*`` register spread, SS   3.1 ps          5.2 ps          7.5 ps
+``dec_*`` register spread, FF   2.9 ps          4.1 ps          7.5 ps
+worst gating setup slack, SS    141.2 ps        40.0 ps         0
+==============================  ==============  ==============  ========
+
+All 100 ``dec_*`` port registers stand on ungated branches.
+
+``dec_tx_credit`` had the least setup slack of release 1.0 (+3.2 ps),
+and its budget is given in the following table, from the paths that
+the report writes to ``final_slow_credit.txt`` and
+``final_fast_credit.txt``. The external delay counts from the reference
+register of the constraints, a register at the mean arrival. Its hold
+check sees a minimum external delay of 0 against a capture clock that
+the 5% derate makes late, so the input carries hold buffers, and these
+cost setup at SS.
+
+=================================  =================  =================
+Part of the path                   setup at SS (ps)   hold at FF (ps)
+=================================  =================  =================
+reference register arrival         363.2              190.6
+external delay                     482.0              0.0
+port and input buffer              41.9               17.0
+four hold buffers                  125.7              50.7
+capture register arrival           317.7              224.3
+uncertainty                        22.0               8.0
+library setup or hold              12.4               7.6
+slack                              +11.3              +18.5
+=================================  =================  =================
+
+The figures are those of the final database of run s5, as its
+``make signoff`` wrote them. The budget is kept by two rules of the
+tree: the mean arrival stays at or below release 1.0's, and the flow's
+hold margin stays at 15 ps.
 
 9 Routing
 =========
@@ -601,12 +682,19 @@ x 250 to 266, y 100 to 126              re-estimator, boundary
                                         store logic, engine ports
 ======================================  ==========================
 
-These settings leave one track over capacity in the south band after
-the last round (run r15), on the via-stack column of the M5 strap at
-x = 131 um, which detailed routing clears. The residue moves by a few
-tracks from run to run, to other strap columns and to the corners of
-the stack memories, where a gcell edge holds as few as 6 tracks. The
-runs are recorded in the run table.
+With release 1.0's netlist these settings left one track over capacity
+in the south band after the last round (run r15), on the via-stack
+column of the M5 strap at x = 131 um, which detailed routing cleared.
+With the gated netlist of release 1.1 the last round leaves none in
+either band (runs r22 and s5). The residue moves by a few tracks from
+one netlist or placement to the next, between strap columns and the
+corners of the stack memories, where a gcell edge holds as few as 6
+tracks. The runs are recorded in the run table.
+
+The router writes its final congestion report only where overflow is
+left, so the Makefile removes the reports of a build folder whenever
+the global route runs again, and the measurement never reads an older
+route's last round.
 
 9.3 Detailed route, antennas and fill
 -------------------------------------
@@ -831,7 +919,7 @@ run time               38 to 47 s, with extraction     21 to 35 s
 
 In ``5_route.odb`` the supply pins of 1,112 cells are on no net: the
 1,016 buffers of the scan-enable tree (6), the 26 scan port buffers
-and the 70 buffers of the memory clock chains (8.2). The hooks that
+and the 70 buffers of the memory clock chains (8.3). The hooks that
 add them do not connect their supply pins, and the final report's
 supply connection does, so ``6_final.odb`` passes. The hooks now
 connect their own cells (commit f4a0ca3). On ``5_route.odb`` of run r4

@@ -18,66 +18,70 @@ straps. The block's sign-off status is kept in the README.
 
 Every figure that a new layout can change is given in this section,
 and the later sections refer to it. Each figure names the run that
-made it. The runs are listed in the Tomelloso-CPMD run table. The
-views of r15 are the views that ``make views`` wrote from layout r15,
-the layout that the committed flow builds, and s3 is the whole
-sign-off of that layout, built again from a clean checkout.
+made it. The runs are listed in the Tomelloso-CPMD run table. Run s5
+is the whole sign-off of release 1.1, whose ``make signoff`` built the
+layout again from a clean checkout, and the views of s5 are the views
+that ``make views`` wrote in that build, which the sign-off held equal
+to the committed ones.
 
 ====================================  ======================================  ============
 Figure                                Value                                   Run
 ====================================  ======================================  ============
-outline                               300.133 x 237.559 um (71,299 um2)       views of r15
-signal pins                           289, of which 120 south on M3, 100      views of r15
+outline                               300.133 x 237.559 um (71,299 um2)       views of s5
+signal pins                           289, of which 120 south on M3, 100      views of s5
                                       east on M4 and 69 west on M4
-pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of r15
+pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of s5
                                       um on M4, each touching the edge
-supply pins                           28 VDD and 28 VSS straps on M9,         views of r15
+supply pins                           28 VDD and 28 VSS straps on M9,         views of s5
                                       1.6 um wide, from y = 1.071 to
                                       236.259 um
-first VSS strap                       x = 2.28 to 3.88 um                     views of r15
-first VDD strap                       x = 5.48 to 7.08 um                     views of r15
-last VDD strap                        x = 297.08 to 298.68 um                 views of r15
-mean clock arrival, ``core_clk``      356.4 ps at SS, 211.7 ps at FF          views of r15
-mean clock arrival, ``pclk``          88.4 ps at SS, 52.1 ps at FF            views of r15
-reference register, ``core_clk``      ``u_boundary_store.slot_2[2]$_DFF_P_``  views of r15
-reference register, ``pclk``          ``u_control.u_apb_regs.                 views of r15
-                                      count_copy[21]$_DFFE_PP_``
-setup slack, worst mode and corner    +3.2 ps (``func`` at SS)                s3
-hold slack, worst mode and corner     +12.7 ps (``func`` at FF)               s3
-static IR drop, worst rail            2.44% of 0.7 V (17.1 mV)                s3
-share of the 3% drop limit            81%                                     s3
-power at TT, sustained workload       239.6 mW, with 2 mW for each memory     s3
-scan chain lengths                    1,841 or 1,842 flops on each            r15
+first VSS strap                       x = 2.28 to 3.88 um                     views of s5
+first VDD strap                       x = 5.48 to 7.08 um                     views of s5
+last VDD strap                        x = 297.08 to 298.68 um                 views of s5
+mean clock arrival, ``core_clk``      342.0 ps at SS, 204.4 ps at FF          views of s5
+mean clock arrival, ``pclk``          108.1 ps at SS, 64.1 ps at FF           views of s5
+reference register, ``core_clk``      ``g_engine[1].u_engine.u_branch_        views of s5
+                                      forward.side_pipe[2][31]$_DFF_P_``
+reference register, ``pclk``          ``u_control.u_apb_regs.                 views of s5
+                                      count_copy[82]$_DFFE_PP_``
+setup slack, worst mode and corner    +4.7 ps (``func`` at SS)                s5
+hold slack, worst mode and corner     +5.4 ps (``func`` at FF)                s5
+static IR drop, worst rail            2.21% of 0.7 V (15.5 mV)                s5
+share of the 3% drop limit            74%                                     s5
+power at TT, sustained workload       189.1 mW, with 2 mW for each memory     s5
+power at TT, ``slow_decoder`` run     109.9 mW, with 2 mW for each memory     w6
+scan chain lengths                    1,841 or 1,842 flops on each            s5
                                       ``core_clk`` chain, 166 on ``pclk``
-model against flat, largest gap       0.8 ps                                  views of r15
+model against flat, largest gap       0.4 ps                                  views of s5
 ====================================  ======================================  ============
 
 The pins lie in the groups given in the following table, each with the
-span of its pin centres along its edge. The LEF gives every pin's
-shape.
+span of its pin centres along its edge. The pin placer orders the pins
+of an edge by their logic, so groups of one edge can interleave. The
+LEF gives every pin's shape.
 
 =========  =====  ===========================================  =====  ===================
 Edge       Layer  Ports                                        Pins   Span (um)
 =========  =====  ===========================================  =====  ===================
-west       M4     ``smp_desc``, ``smp_chan``                   34     y = 88.1 to 104.9
-west       M4     ``smp_data``, ``smp_valid``, ``smp_ready``,  35     y = 140.9 to 149.0
+west       M4     ``smp_desc``, ``smp_chan``                   34     y = 88.1 to 113.6
+west       M4     ``smp_data``, ``smp_valid``, ``smp_ready``,  35     y = 106.7 to 128.4
                   ``smp_first``
-east       M4     ``dec_tx_*``, ``dec_rx_credit``              52     y = 99.1 to 110.4
-east       M4     ``dec_tx_credit``, ``dec_stop_*``,           7      y = 112.1 to 114.6
+east       M4     ``dec_tx_*``, ``dec_rx_credit``              52     y = 99.1 to 108.6
+east       M4     ``dec_tx_credit``, ``dec_stop_*``,           7      y = 105.3 to 113.6
                   ``dec_rx_valid``, ``dec_rx_slot``,
                   ``dec_peer_up``, ``dec_link_up``
-east       M4     ``dec_rx_data``                              41     y = 133.5 to 137.3
+east       M4     ``dec_rx_data``                              41     y = 129.6 to 137.3
 south      M3     ``core_clk``                                 1      x = 219.0
-south      M3     ``apb_paddr``, ``apb_pwdata``,               45     x = 219.1 to 261.5
+south      M3     ``apb_paddr``, ``apb_pwdata``,               45     x = 219.1 to 259.2
                   ``apb_penable``
-south      M3     ``scan_out``                                 16     x = 223.7 to 225.4
-south      M3     ``scan_en``, ``scan_in``, ``test_mode``,     19     x = 253.3 to 258.7
+south      M3     ``scan_out``                                 16     x = 230.4 to 231.9
+south      M3     ``scan_en``, ``scan_in``, ``test_mode``,     19     x = 219.1 to 260.8
                   ``core_rst_n``
-south      M3     ``presetn``                                  1      x = 256.7
-south      M3     ``apb_prdata``, ``apb_psel``,                37     x = 255.9 to 262.8
+south      M3     ``presetn``                                  1      x = 255.6
+south      M3     ``apb_prdata``, ``apb_psel``,                37     x = 255.0 to 262.8
                   ``apb_pready``, ``apb_pslverr``,
                   ``apb_pwrite``, ``irq``
-south      M3     ``pclk``                                     1      x = 261.8
+south      M3     ``pclk``                                     1      x = 259.2
 =========  =====  ===========================================  =====  ===================
 
 Each Liberty model was read back by a parent and its port timing
@@ -87,20 +91,20 @@ describes. The following table gives the result.
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 Port               Clock         Figure                     SS flat  SS model  Diff  FF flat  FF model  Diff
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
-``smp_valid``      ``core_clk``  setup                      -58.3    -58.3     +0.0  -81.3    -81.3     +0.0
-``smp_valid``      ``core_clk``  hold                       172.5    172.5     +0.0  139.2    139.2     +0.0
-``smp_ready``      ``core_clk``  clock to output, latest    588.1    588.9     +0.8  328.2    328.4     +0.2
-``smp_ready``      ``core_clk``  clock to output, earliest  492.7    492.4     -0.3  283.3    283.2     -0.1
-``dec_rx_valid``   ``core_clk``  setup                      -145.3   -145.3    +0.0  -111.2   -111.2    +0.0
-``dec_rx_valid``   ``core_clk``  hold                       237.4    237.4     +0.0  167.0    167.0     +0.0
-``dec_tx_valid``   ``core_clk``  clock to output, latest    511.8    512.2     +0.4  292.4    292.6     +0.2
-``dec_tx_valid``   ``core_clk``  clock to output, earliest  436.3    436.1     -0.2  254.0    253.9     -0.1
-``apb_psel``       ``pclk``      setup                      549.8    549.8     +0.0  255.8    255.8     +0.0
-``apb_psel``       ``pclk``      hold                       -29.3    -29.3     +0.0  -5.3     -5.3      +0.0
-``apb_prdata[0]``  ``pclk``      clock to output, latest    275.7    275.9     +0.2  138.6    138.7     +0.1
-``apb_prdata[0]``  ``pclk``      clock to output, earliest  231.2    231.1     -0.1  119.3    119.3     +0.0
-``irq``            ``pclk``      clock to output, latest    295.4    295.4     +0.0  145.6    145.6     +0.0
-``irq``            ``pclk``      clock to output, earliest  245.4    245.1     -0.3  126.3    126.3     +0.0
+``smp_valid``      ``core_clk``  setup                      -90.5    -90.5     +0.0  -84.0    -84.0     +0.0
+``smp_valid``      ``core_clk``  hold                       189.3    189.3     +0.0  139.9    139.9     +0.0
+``smp_ready``      ``core_clk``  clock to output, latest    577.6    577.6     +0.0  313.1    313.5     +0.4
+``smp_ready``      ``core_clk``  clock to output, earliest  482.4    482.0     -0.4  269.3    269.2     -0.1
+``dec_rx_valid``   ``core_clk``  setup                      -129.1   -129.0    +0.1  -106.2   -106.2    +0.0
+``dec_rx_valid``   ``core_clk``  hold                       224.6    224.6     +0.0  160.4    160.4     +0.0
+``dec_tx_valid``   ``core_clk``  clock to output, latest    505.6    506.0     +0.4  291.6    291.9     +0.3
+``dec_tx_valid``   ``core_clk``  clock to output, earliest  427.4    427.2     -0.2  251.5    251.4     -0.1
+``apb_psel``       ``pclk``      setup                      494.1    494.1     +0.0  223.6    223.6     +0.0
+``apb_psel``       ``pclk``      hold                       -6.4     -6.4      +0.0  8.7      8.7       +0.0
+``apb_prdata[0]``  ``pclk``      clock to output, latest    287.8    288.0     +0.2  147.1    147.2     +0.1
+``apb_prdata[0]``  ``pclk``      clock to output, earliest  240.5    240.4     -0.1  127.0    127.0     +0.0
+``irq``            ``pclk``      clock to output, latest    296.0    296.0     +0.0  150.4    150.5     +0.1
+``irq``            ``pclk``      clock to output, earliest  242.7    242.5     -0.2  129.6    129.6     +0.0
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 
 Times are in ps and count from the clock edge at the block's clock
@@ -296,9 +300,11 @@ Chains     Clock         Input                Output
 =========  ============  ===================  ====================
 
 Shift runs with ``test_mode`` and ``scan_en`` both high and both clocks
-at 10 ns, which the ``shift`` constraints time. Either pin high holds
-every clock gate open, and ``test_mode`` also bypasses the reset
-synchronizers. ``scan_en`` feeds a buffer tree over all scan flops from
+at 10 ns, which the ``shift`` constraints time. ``scan_en`` high holds
+every clock gate open, and ``test_mode`` bypasses the reset
+synchronizers. In a capture cycle (``test_mode`` high, ``scan_en`` low)
+every clock gate follows its enable, so a flop behind a closed gate
+keeps its loaded value and a pattern source must model the gates. ``scan_en`` feeds a buffer tree over all scan flops from
 its port buffer. In functional use both pins must be held low. The
 scan flops have an inverting output, so a chain can invert its data
 along the way, and the pattern source must take each chain's polarity
@@ -330,9 +336,21 @@ with the real views.
 8 Power
 =======
 
-The block's power at TT on the sustained workload, back-to-back frames
-on all four channels at 12 iterations, is given in section 1, with the
-memories' estimate included. The power has been computed at TT only.
+The block's power is computed at TT only, from the final netlist with
+its parasitics and the activity of a testbench run, with 2 mW for each
+memory included. Two loads are given in section 1. The sustained
+workload runs back-to-back frames on all four channels at 12
+iterations. The ``slow_decoder`` run is a partial load in which the
+engines wait for the decoder.
+
+Power is saved by clock gating alone. Each memory's clock is gated by
+its own access, each engine, the re-estimator, the exchange unit's
+transmit stages and the sample writer's packing registers are gated
+while idle or while the decoder link stalls, and synthesis gates groups
+of 8 to 32 register bits that share an enable. The block specification
+(2.3) lists the gates. The power therefore follows the load more
+closely than in release 1.0, and the chip's supply sees larger steps
+in current when the engines start and stop.
 
 9 Views
 =======
@@ -425,14 +443,38 @@ given as the slow model's, and with one figure removed.
 10 Open items
 =============
 
-The whole sign-off of the layout that these views come from (run s3)
-gave SIGNOFF PASS. The following item of the project's own remains
-open:
-
-- The last global-route round leaves one track over capacity in the
-  south engine band, on the via-stack column of an M5 strap. Detailed
-  routing ends with no violation, and the sign-off's routing check
-  passes.
+The whole sign-off of the layout that these views come from (run s5)
+gave SIGNOFF PASS, and no item of the project's own is open. The
+sample writer's clock gate opens in the cycle of the first word, not
+one cycle before, because its request is the port capture register
+itself (block specification, 2.3).
 
 Memory timing, power and drop rest on the memories' typical-only
 models (section 7).
+
+11 Changes in release 1.1
+=========================
+
+Release 1.1 changes the block's clocking for power alone. Its ports,
+function, outline, supply pins and port budgets are those of release
+1.0. The changes that reach the chip are listed in the following table.
+
+========================  ============================================  ============================================
+Item                      Release 1.0                                   Release 1.1
+========================  ============================================  ============================================
+power at TT, workload     239.6 mW (s3)                                 189.1 mW (s5)
+power, ``slow_decoder``   207.5 mW (w5)                                 109.9 mW (w6)
+clock gates               5, closed only while the decoder link stalls  93 (section 8)
+gate ``SE``               ``scan_en | test_mode``                       ``scan_en`` alone, so gates follow their
+                                                                        enables in capture (section 6)
+mean ``core_clk``         356.4 ps at SS, 211.7 ps at FF                342.0 ps at SS, 204.4 ps at FF
+arrival
+pin positions             as in the LEF of release 1.0                  moved along their edges by the pin placer,
+                                                                        same edges and layers (section 1)
+views                     of r15                                        of s5, with new reference registers
+========================  ============================================  ============================================
+
+A chip that holds the port budgets delivers each clock to the block's
+pin about one mean arrival ahead of its neighbours' registers
+(section 4.2), so the lower mean arrival of ``core_clk`` moves that
+point by about 14 ps at SS and 7 ps at FF.

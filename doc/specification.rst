@@ -143,12 +143,55 @@ APB reset released              The control unit hands its whole reset
 2.3 Clock gating and test
 -------------------------
 
-The two engines, the sample writer, the re-estimator and the exchange
-unit's transmit stages each have a clock gate behind
-``cpmd_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R`` with
-``SE`` tied to ``scan_en | test_mode``. A gate is closed while the
-link stall (5.3) holds its unit, and is open while its domain is in
-reset.
+Power is saved by clock gating alone. Every gate is a
+``cpmd_clock_gate``, which instantiates ``ICGx1_ASAP7_75t_R``, is held
+open while the core reset is active and takes ``scan_en`` alone on its
+``SE`` pin. Shift mode therefore clocks every flop and macro, and in
+capture (``test_mode`` = 1, ``scan_en`` = 0) each gate follows its
+enable, so the enable logic is observed by the chains. No gate stands
+behind another.
+
+The gates of the RTL are listed in the following table. Each enable
+comes from flops, and each unit gate opens at least one cycle before
+the first use of its unit after idle, except the sample writer's, which
+opens in the cycle of the first word (see below).
+
+======================  ==================================  ==========================================
+Gate                    Enable                              Sinks
+======================  ==================================  ==========================================
+``u_gate`` in each of   ``ce`` of the macro, or reset       the macro's clock pin (6 sample, 4 stack,
+the 16 memory                                               2 boundary, 4 a-priori macros)
+wrappers
+``g_engine_gate[e]``    reset, flush, or the scheduler's    every register of engine ``e`` but its
+                        request for engine ``e`` while no   memory read capture
+                        stall
+``u_reest_gate``        reset, flush, or a busy slot of     the step units and window results of the
+                        the re-estimator while no stall     re-estimator
+``u_xtx_gate``          reset, flush, or an engine request  the transmit lanes (extrinsic, scaling,
+                        or a busy lane while no stall       de-randomization, pairing) and the
+                                                            entries of the transmit FIFO
+``u_writer_gate``       reset, or a captured word to pack   the sample writer's packing registers
+======================  ==================================  ==========================================
+
+The scheduler raises an engine's request in the first cycle that a
+decoding slot holds for a pass, which is at least one cycle before the
+pass starts, and drops it after the engine's done pulse. The
+re-estimator is busy from the cycle after a pass starts until its
+accumulation is complete, and through the update that follows. A lane
+is busy while a step or an untaken beat is in it. The writer's request
+is the register that captures ``smp_valid``, which is the earliest
+registered form of a word, so its gate opens in the cycle in which the
+packing registers take the first word.
+
+Registers that take an event from a pin stay on the free-running clock:
+the capture registers of ``smp_*``, ``dec_*`` and ``apb_*``, the link
+credit counters and the receive side's owed credits, link-up and
+peer-up state, ``smp_ready`` and its slot logic, the reset
+synchronizers and the memory wrappers' read capture. A gate closes only
+stages behind these. In addition, synthesis puts a gate of the same
+cell in place of the hold multiplexer of each group of 8 to 32 register
+bits that share an enable, outside the units above and outside the
+free-running registers.
 
 Full scan replaces every flop except the reset synchronizers with an
 ``SDFH`` scan flop after the floorplan, and stitches 16 single-clock
@@ -586,11 +629,19 @@ registers are placed at the east edge.
 =========================
 
 Signals route on M1 to M7. M8 and M9 carry power only. The grid has M1
-and M2 rails, M5 and M6 straps at a 5.4 um pitch, M7 straps (0.544 um
-wide) and an M8 and M9 mesh at a 10.8 um pitch, with the block's supply
-pins on M9. The memories connect through the M5 straps over them. Static IR drop is at most 3% of the supply on
-each rail, with 2 mW for each memory (an estimate). SLVT cells are at
-most 35% of all cells. Flops and clock buffers use LVT or RVT.
+and M2 rails, M5 straps at a 10.8 um pitch and M6 straps at 5.4 um, M7
+straps (0.544 um wide) and an M8 and M9 mesh at a 10.8 um pitch, with
+the block's supply pins on M9. The memories connect through the M5
+straps over them. Static IR drop is at most 3% of the supply on each
+rail, with 2 mW for each memory (an estimate). SLVT cells are at most
+35% of all cells. Flops and clock buffers use LVT or RVT.
+
+Power is taken at TT from the final netlist with its parasitics, on the
+activity of a testbench run. It is at most 210 mW on the sustained
+workload and at most 155 mW on the ``slow_decoder`` run, the partial
+load in which the engines wait for the decoder. The second figure comes
+from a sign-off configuration that differs from the first only in its
+power workload. Release 1.0 drew 239.6 mW and 207.5 mW on these loads.
 
 9 Verification
 ==============

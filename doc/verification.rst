@@ -373,12 +373,15 @@ lines      1,536     99.4%        90%
 branches   604       98.5%        90%
 =========  ========  ===========  =======
 
-Of the 1,546 lines, 10 are not reached. Of the 613 branch arms, the 9
+With the clock gating of release 1.1 the RTL has 1,563 lines and 617
+branch arms, of which whole sign-off s5 reached 1,553 (99.4%) and 608
+(98.5%). Before the gating, of the 1,546 lines, 10 were not reached. Of the 613 branch arms, the 9
 not reached are three saturation arms in the re-estimator, two waits
 of the re-estimator for the boundary memory, one default case arm, the
 APB side's arm for a core reset that cuts a handover short, the
 scheduler's choice when both slots are ready in one cycle, and the
-scheduler's clamp of a limit above 12.
+scheduler's clamp of a limit above 12. The mutant draw of s5 caught
+28 of 30 and 14 of 20, with the same survivors as before the gating.
 
 3.5 Mutants
 -----------
@@ -518,7 +521,283 @@ all      25      28                  28            26
 control  14      14                  14            14
 =======  ======  ==================  ===========  ===
 
-4 Limits and open points
+4 Clock gate checks
+===================
+
+Release 1.1 saves power by clock gating alone. Each of the 16 memory
+wrappers has its own gate, enabled by ``ce | rst``, and the unit gates of
+the block top (``g_engine_gate[e].u_gate``, ``u_reest_gate``,
+``u_xtx_gate``, ``u_writer_gate``) close while the link stalls and while
+their unit is idle. The checks below run the locked top-level testbench
+with checker modules bound into the RTL, so the bench itself is
+unchanged.
+
+4.1 Checks
+----------
+
+The checkers are in ``tb/unit/cpmd_gate_checks.sv`` and are bound into
+``cpmd_clock_gate``, the three memory wrappers and ``cpmd``. Each check
+and what it compares is given in the following table.
+
+=================  ==========================================================
+Check              Rule
+=================  ==========================================================
+Gate pulse         Every ``cpmd_clock_gate`` gives exactly one edge in a
+                   cycle whose rising edge found ``enable | test_en`` high,
+                   and none otherwise.
+Macro clock        Each macro sees an edge in exactly the cycles with
+                   ``ce | rst | scan_en`` high. Its read data and every word
+                   of its array change only in a cycle with such an edge.
+Unit hold          The gated state of each unit, sampled on ``core_clk``,
+                   holds across every edge at which its gate was closed.
+Unit in time       In every cycle with a use the unit's gate is open. At a
+                   first use (no use in the cycle before) the gate was
+                   also open in the cycle before, unless the link stalled
+                   in that cycle.
+Transparency       With ``+gates_open`` every gate is forced open. The
+                   trace of every output port, one line a rising edge of
+                   its clock, equals that of the gated run.
+Re-estimator unit  ``cpmd_reestimator_tb`` drives its gate with the enable
+                   of the block top and applies the in-time rule to every
+                   step.
+=================  ==========================================================
+
+The gated state and the uses of each unit gate are listed in the
+following table.
+
+===============  ==========================================  ==========================
+Gate             Gated state watched                         Use
+===============  ==========================================  ==========================
+Engine *e*       sequencer settings and counters, sample     ``pass_start``
+                 landing flags and words, window estimates,
+                 boundary read tags
+Re-estimator     window results, step pipeline valid bits    a step without stall
+Exchange         lane stages, held LLRs, beats, transmit     a step without stall
+                 FIFO entries
+Sample writer    packing word, write address, frame          ``take_first`` or
+                 channel and descriptor                      ``take_word``
+===============  ==========================================  ==========================
+
+The pass start enters the re-estimator's accumulation control, which
+runs on ``core_clk``, so the first use of its gate is the first step of
+a pass. The forced runs check that every gate gave an edge in every
+cycle, so a force that did not take hold fails the run.
+
+4.2 Running
+-----------
+
+``make gate_check`` runs the twelve runs of the testbench with the
+checkers, ``workload`` and ``slow_decoder`` again with every gate open,
+the two trace comparisons and the re-estimator unit bench, three runs at
+a time on four threads each. A simulation passes only with exit 0 and
+its own result lines (``BENCH PASS`` with ``GATE PASS`` or
+``GATE OPEN PASS``, or ``UNIT PASS cpmd_reestimator``). The target fails
+on any failed or missing result. Results are written to
+``$(BUILD)/gating``, one ``.txt`` and one ``.log`` a run.
+
+4.3 Results
+-----------
+
+The results below were made by ``make gate_check`` within the
+``make signoff`` of run s5, on a clean clone of commit 6615745. All 18
+results passed,
+and every run of the testbench printed ``BENCH PASS``. The counts of
+the ``workload`` run are given in the following table.
+
+=============  =============  ======  ==========  ================
+Gate           Closed cycles  Uses    First uses  After idle gate
+=============  =============  ======  ==========  ================
+engine0        5,006          99      99          3
+engine1        4,997          99      99          3
+Re-estimator   4,926          50,886  99          3
+Exchange       4,997          50,886  99          3
+Sample writer  44,712         20,480  5           5
+=============  =============  ======  ==========  ================
+
+In the ``workload`` run the gates were closed in 796,461 of 1,370,964
+gate cycles and the macros in 731,828 of 1,044,544. The forced-open
+runs of ``workload`` and ``slow_decoder`` missed no edge, their traces
+equal the gated ones (70,126 and 23,480 lines), and the re-estimator
+unit bench took 45,233 steps, 44 of them after an idle gate.
+
+The first version of the checks held the sample writer to a lead of one
+cycle as well, and failed at every first word after an idle writer gate
+(1 in ``slot_reuse``, 5 in ``workload``, 3,243 in ``backpressure``).
+The writer's enable is the register that captures ``smp_valid``, the
+earliest registered form of a word, so its gate opens in the cycle in
+which the packing registers take the word and not one before. The
+writer is now held to its use cycle alone. A lead of one cycle would
+need another free-running stage of 173 bits.
+
+4.4 Seen to fail
+----------------
+
+Each check was run once on a copy of the RTL or of the unit bench with
+one fault, as listed in the following table.
+
+=========================  =======================================  =============================
+Fault                      Run                                      Result
+=========================  =======================================  =============================
+Sample macro gate enable   ``workload``                             macro clock: edges in cycles
+one cycle late                                                      without ``ce`` and none with
+Sample macro clock pin on  ``workload``                             macro output: read data
+``clk``                                                             changed without an edge
+Engine sequencer on        ``min_credit``                           hold: engine state changed
+``clk``                                                             across closed edges
+Engine gate low in the     ``workload``                             in time: gate closed in a
+``pass_start`` cycle                                                use cycle, bench stuck
+Engine request one cycle   ``workload``                             in time: gate closed in the
+late, opened by                                                     cycle before a first use,
+``pass_start`` alone                                                bench passes
+Exchange gate on the       ``workload``, gated and open             traces differ from line 3,119,
+lanes' request alone                                                bench stuck
+Re-estimator gate open     unit bench                               step with the gate closed,
+only during its update                                              stuck after 5 passes
+=========================  =======================================  =============================
+
+4.5 Limits
+----------
+
+The hold check watches chosen registers of each unit, not every gated
+flop, and a register added to a unit later is not watched until it is
+listed. The in-time rule names one use a unit, so a unit woken by
+another input (the FIFO entries behind the lanes) is covered by the
+hold check and the traces only. The trace shows the ports as sampled at
+each rising edge, so a difference that lasts less than a cycle is not
+seen. The macro checks follow the memory simulation models, and the
+gate checks follow the kit's clock gate model, in which the force acts
+on the cell's enable pin. Register gating inferred by synthesis is not
+in the RTL and is not covered.
+
+5 Scan capture through the clock gates
+======================================
+
+5.1 Method
+----------
+
+Every clock gate of the block is an ``ICGx1_ASAP7_75t_R`` cell whose
+``GCLK`` is ``CLK`` and the latched value of ``ENA | SE``. From release
+1.1 on, the ``SE`` pin of every gate is tied to ``scan_en`` alone, so in
+the capture cycle (``test_mode`` at 1, ``scan_en`` at 0) each gate
+follows its enable. In release 1.0 ``SE`` took ``scan_en | test_mode``,
+which held every gate open in capture, and an enable stuck low could
+not be seen from the chains. The check ``make scan_capture`` shows on
+the final netlist that a gate closed by its enable stops the flops
+behind it.
+
+The chains are traced as for the scan shift check. For every clock
+gate the netlist is then followed from ``GCLK`` through buffers and
+inverters to the scan flops that it clocks, and from ``ENA`` back to
+the scan flops that drive it. A random load of all chains is taken,
+and the search flips the fewest flops of the enable cone (at most
+three) that give a load A with the enable low and a load B, one flop
+apart from A, with the enable high. Both loads are evaluated on the
+netlist in three-valued logic with the capture levels of the inputs,
+every other data input low, and flops off the chains, memory outputs
+and latches unknown. This gives the value that each flop behind the
+gate would capture. A gate is tested only where some flop behind it
+would change under a running clock in both A and B, since otherwise a
+closed gate looks the same as an open one. Eight random loads are tried
+for each gate.
+
+The simulator builds the netlist with the same cell, clock gate and
+memory models as the shift check, together with a second C++ harness.
+For each tested gate the harness shifts in A with ``scan_en`` at 1,
+drops ``scan_en`` for one pulse of both clocks, raises it and shifts
+out, then does the same with B. The unload of one pattern and the load
+of the next share a shift phase of the longest chain plus one cycle.
+The pass conditions are given in the following table.
+
+=======  ===============================================================
+Load     Pass condition
+=======  ===============================================================
+A        every scan flop behind the gate keeps its loaded value, and the
+         evaluation gives at least one flop that a running clock would
+         change
+B        at least one scan flop behind the gate takes a new value, and
+         every flop with a known predicted value takes exactly that value
+=======  ===============================================================
+
+The check passes when every tested gate passes and at least one gate
+is tested. A failed pattern search, a build or harness error, a missing
+``CAPTURE PASS`` line or a run longer than ``CAPTURE_WALL_S`` (1,800 s
+for the search and for the simulation each) fails it. ``SCAN_NETLIST``
+or ``CAPTURE_NETLIST`` puts another netlist in place of the checked one.
+
+5.2 Results
+-----------
+
+The runs are listed in the following table. Each was made with
+``make scan_capture`` and ``NETCHECK`` set to a scratch folder, so that
+nothing was written into the layout folders. The time covers the pattern
+search (about 30 s), the build (about 50 s) and the simulation.
+
+==============================  ===========  ===========================  ======
+Netlist                         Gates        Result                       Time
+==============================  ===========  ===========================  ======
+release 1.0, final              4 of 5       FAIL, every gate changes     58 s
+                                             in A
+release 1.0, ``SE`` rewired     4 of 5       PASS                         66 s
+to ``scan_en`` (stand-in)
+release 1.1 candidate, final    50 of 93     PASS                         114 s
+==============================  ===========  ===========================  ======
+
+The release 1.0 run was made with
+``make scan_capture BUILD=build/r15 SCAN_NETLIST=build/r15/final/cpmd.v``.
+Its pattern search reports ``SE follows scan_en | test_mode`` for all
+five gates, and in load A the flops behind each gate took exactly the
+values that the evaluation predicted for a running clock, as the
+following table shows.
+
+=================================  ==============  =================  ==============
+Gate                               Flops behind    Changed in A       Changed in B
+=================================  ==============  =================  ==============
+``g_engine_gate[0].u_gate.u_icg``  9,572           4,088              4,128
+``g_engine_gate[1].u_gate.u_icg``  9,570           4,158              4,169
+``u_reest_gate.u_icg``             1,826           462                462
+``u_xtx_gate.u_icg``               350             125                125
+=================================  ==============  =================  ==============
+
+In all four the enable is ``gate_open``, set low in A by
+``u_exchange.u_tx_link.stall`` at 1 and high in B by the same flop at 0.
+
+The stand-in is a copy of the release 1.0 final netlist in which the
+``SE`` pin of each of the five gates was connected to the ``scan_en``
+port, made only to see the check pass before a release 1.1 layout
+existed. It passed with no flop changed in A and the predicted 4,128,
+4,169, 462 and 125 flops changed in B.
+
+The release 1.1 candidate is the final netlist of the first layout
+with the new ties (27,793 scan flops on 16 chains, which also pass
+``scan_check``). Synthesis now adds 72 gates of its own to the 21 of the
+RTL. Of the 93 gates, 50 were tested and passed, among them the four of
+the table above with 4,057, 4,157, 473 and 137 flops changed in B and
+none in A. The 43 gates that were not tested are listed in the
+following table.
+
+==================================================  =====  ==================================
+Gates                                               Count  Reason
+==================================================  =====  ==================================
+gates of the sample, a-priori, boundary and stack   16     no scan flop behind the gate, only
+memories                                                   a memory macro
+``u_writer_gate`` and 19 synthesized gates          20     with the enable low the flops would
+                                                           keep their value under a running
+                                                           clock too
+synthesized gates                                   7      17 to 38 scan flops in the enable
+                                                           cone, more than the 16 searched
+==================================================  =====  ==================================
+
+5.3 Limits
+----------
+
+- A memory gate drives only its macro, so an enable stuck low there is
+  not observed by this check.
+- The prediction treats flops off the chains and memory outputs as
+  unknown. No tested gate had an unknown predicted value in B.
+- Each tested gate is closed once, with one load. A gate whose enable
+  is stuck high is not caught where its flops hold their value anyway.
+
+6 Limits and open points
 ========================
 
 The following points are not covered or were decided by the bench.

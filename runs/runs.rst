@@ -19,6 +19,12 @@ after the last round (north / south where both are given). Area is the standard-
 without the memories, taps and fill. The records are in ``runs/``, named after
 their titles.
 
+Runs w1 to w4, r20 to r23, s4 and s4r were made at commits of a try
+whose history did not land; their commit column reads "lost". Its work
+landed again as commits 56c1556 to 6615745, and the runs that decide
+release 1.1 were made again on those commits: w5 repeats w1, s5 and
+s5r repeat s4 and s4r, and w6 repeats w4.
+
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
 Run    Commit   Stage reached        WNS (ps)  TNS (ns)  Hold      Overflow  DRC    Cell area   Record
                                                          (ps)                       (um2)
@@ -77,4 +83,49 @@ s3     1c3bcee  whole sign-off of    +3.2      0.00      +12.7     0 / 1     0  
 s3r    1c3bcee  sign-off of s3 with  +3.2      0.00      +12.7     0 / 1     0      23,799      whole sign-off of the
                 the release bars:                                                               release layout
                 PASS
+w1     lost     power of s3's        n/a       n/a       n/a       n/a       n/a    23,799      power of release 1.0 at
+                database on                                                                     both loads
+                slow_decoder:
+                207.5 mW
+w5     56c1556  power of the 1.0     n/a       n/a       n/a       n/a       n/a    not read    power of release 1.0 at
+                layout rebuilt from                                                             both loads
+                a clean clone on
+                slow_decoder:
+                207.5 mW, = w1
+r20    lost     GDS after the ECO,   +6.8      0.00      +12.5     0 / 0     0      not read    first layouts with clock
+                first with clock                                                                gating
+                gating
+w2     lost     power of r20 on the  n/a       n/a       n/a       n/a       n/a    not read    first layouts with clock
+                workload: 188.5 mW                                                              gating
+w3     lost     power of r20 on      n/a       n/a       n/a       n/a       n/a    not read    first layouts with clock
+                slow_decoder:                                                                   gating
+                109.7 mW
+r21    lost     GDS after the ECO,   +4.2      0.00      +6.2      2 / 1     0      not read    first layouts with clock
+                screen over the                                                                 gating
+                stack corner
+r22    lost     GDS after the ECO,   +7.7      0.00      +7.3      0 / 0     0      not read    first layouts with clock
+                memory chains at                                                                gating
+                70 um
+r23    lost     GDS after the ECO,   +5.7      0.00      +5.5      not       0      not read    first layouts with clock
+                r22 and a narrower                                    known                     gating
+                screen
+s4     lost     whole sign-off of    +4.7      0.00      +5.4      0 / 0     0      23,679      whole sign-off of the
+                the release 1.1                                                                 release 1.1 layout
+                layout (r22) from a
+                clean clone: PASS
+s4r    lost     sign-off of s4 with  +4.7      0.00      +5.4      0 / 0     0      23,679      whole sign-off of the
+                the release bars:                                                               release 1.1 layout
+                PASS
+w4     lost     power of s4's        n/a       n/a       n/a       n/a       n/a    23,679      whole sign-off of the
+                database on                                                                     release 1.1 layout
+                slow_decoder:
+                109.9 mW
+s5     6615745  whole sign-off of    +4.7      0.00      +5.4      0 / 0     0      23,679      whole sign-off of the
+                the release 1.1                                                                 release 1.1 layout
+                layout from a clean
+                clone: PASS, = s4
+w6     6615745  power of s5's        n/a       n/a       n/a       n/a       n/a    23,679      whole sign-off of the
+                database on                                                                     release 1.1 layout
+                slow_decoder:
+                109.9 mW
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
