@@ -124,6 +124,9 @@ s5     6615745  whole sign-off of    +4.7      0.00      +5.4      0 / 0     0  
                 the release 1.1                                                                 release 1.1 layout
                 layout from a clean
                 clone: PASS, = s4
+s5r    bd4c831  sign-off of s5 with  +4.7      0.00      +5.4      0 / 0     0      23,679      whole sign-off of the
+                the release bars:                                                               release 1.1 layout
+                PASS
 w6     6615745  power of s5's        n/a       n/a       n/a       n/a       n/a    23,679      whole sign-off of the
                 database on                                                                     release 1.1 layout
                 slow_decoder:

@@ -206,46 +206,43 @@ release 1.0's 207.5 mW and within the 155 mW target. Run w6 printed:
 Run s5r is the sign-off with its release bars, ``signoff run
 signoff/cpmd.toml --release -j 6 --out build/signoff/release``, on the
 build of s5 at commit bd4c831, whose only change from 6615745 is
-``runs/signoff.csv`` as s5 wrote it. It was started at 14:25 UTC and
-had not ended when this record was written; its verdict is added here
-when it ends, and until then the release bars of 1.1 rest on run s4r.
-
-Run s4r, the same run on the build of s4 at a commit of the try that
-did not land, took 6,037 s and gave SIGNOFF PASS with 30 checks
-passed, the record check comparing 17 figures with those that s4 wrote:
+``runs/signoff.csv`` as s5 wrote it. It took 5,493 s and gave SIGNOFF
+PASS with 30 checks passed, the record check comparing 17 figures with
+those that s5 wrote. Run s4r, the same run on the build of s4 at a
+commit of the try that did not land, had given the same verdict.
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
    PASS  rebuilt      5 of 5 items passed, 1 s
-   PASS  size         2 of 2 items passed, 120 s
-   PASS  design       14 of 14 items passed, 135 s
+   PASS  size         2 of 2 items passed, 85 s
    N/A   antenna      the kit has no antenna rules
-   PASS  structure    7 of 7 items passed, 195 s
-   PASS  bench        16 of 16 items passed, 344 s
-   PASS  crossings    8 of 8 items passed, 463 s
-   PASS  equiv        6 of 6 items passed, 653 s
-   PASS  coverage     3 of 3 items passed, 847 s
-   PASS  lvs          7 of 7 items passed, 1177 s
-   PASS  placement    4 of 4 items passed, 1476 s
-   PASS  grid         7 of 7 items passed, 1649 s
-   PASS  electrical   13 of 13 items passed, 2439 s
-   PASS  parasitics   3 of 3 items passed, 2449 s
-   PASS  slack        36 of 36 items passed, 2463 s
-   PASS  corners      11 of 11 items passed, 2465 s
-   PASS  rtl          7 of 7 items passed, 3026 s
-   PASS  power        4 of 4 items passed, 3062 s
-   PASS  macros       15 of 15 items passed, 3297 s
-   PASS  gatesim      24 of 24 items passed, 3319 s
-   PASS  ir           2 of 2 items passed, 3996 s
-   PASS  exceptions   3 of 3 items passed, 4616 s
-   PASS  constrained  19 of 19 items passed, 4617 s
-   PASS  clocks       16 of 16 items passed, 4618 s
-   PASS  sdc          21 of 21 items passed, 4618 s
-   PASS  drc          3 of 3 items passed, 5563 s
-   PASS  routing      6 of 6 items passed, 5862 s
-   PASS  mutants      2 of 2 items passed, 6008 s
+   PASS  structure    7 of 7 items passed, 154 s
+   PASS  design       14 of 14 items passed, 180 s
+   PASS  crossings    8 of 8 items passed, 490 s
+   PASS  equiv        6 of 6 items passed, 552 s
+   PASS  bench        16 of 16 items passed, 1052 s
+   PASS  placement    4 of 4 items passed, 1170 s
+   PASS  coverage     3 of 3 items passed, 1234 s
+   PASS  lvs          7 of 7 items passed, 1930 s
+   PASS  power        4 of 4 items passed, 2062 s
+   PASS  grid         7 of 7 items passed, 2122 s
+   PASS  electrical   13 of 13 items passed, 2692 s
+   PASS  parasitics   3 of 3 items passed, 2700 s
+   PASS  slack        36 of 36 items passed, 2711 s
+   PASS  corners      11 of 11 items passed, 2711 s
+   PASS  rtl          7 of 7 items passed, 2828 s
+   PASS  ir           2 of 2 items passed, 2840 s
+   PASS  gatesim      24 of 24 items passed, 2853 s
+   PASS  macros       15 of 15 items passed, 2948 s
+   PASS  exceptions   3 of 3 items passed, 4526 s
+   PASS  constrained  19 of 19 items passed, 4528 s
+   PASS  clocks       16 of 16 items passed, 4528 s
+   PASS  sdc          21 of 21 items passed, 4528 s
+   PASS  drc          3 of 3 items passed, 4648 s
+   PASS  mutants      2 of 2 items passed, 5168 s
+   PASS  routing      6 of 6 items passed, 5469 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
