@@ -25,7 +25,13 @@ PLACE_FILES     := flow/port_flops.tcl flow/global_place_post.tcl flow/scan_stit
 CTS_FILES       := flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_FILES     := flow/route.mk scripts/band_overflow.tcl
 FINISH_FILES    := flow/final_report.tcl
-ECO_FILES       := flow/eco.tcl
+ECO_FILES       := flow/eco.tcl constraints/cpmd_common.sdc
+
+# Decoder inputs, which the ECO repairs to a larger hold margin, and
+# the hold uncertainty of the constraints that it adds to
+ECO_PORT_HOLD_PORTS  := dec_peer_up dec_tx_credit dec_rx_valid dec_rx_data[*] dec_rx_slot dec_stop_valid dec_stop_slot
+ECO_PORT_HOLD_MARGIN := 8
+HOLD_UNCERTAINTY     := $(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {print $$3}' constraints/cpmd_common.sdc)
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
         timing timing_repair timing_cts timing_route timing_eco def picture doc_picture \
@@ -49,7 +55,7 @@ PLACE_KEY     := $(call content_key,place,$(PLACE_FILES))
 CTS_KEY       := $(call content_key,cts,$(CTS_FILES))
 ROUTE_KEY     := $(call content_key,route,$(ROUTE_FILES))
 FINISH_KEY    := $(call content_key,finish,$(FINISH_FILES))
-ECO_KEY       := $(call content_key,eco,$(ECO_FILES))
+ECO_KEY       := $(call content_key,eco,$(ECO_FILES),$(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN))
 
 # --------------------------------------------------------------------
 # Synthesis
@@ -141,6 +147,7 @@ $(ECO)/cpmd.odb: $(ECO_KEY) $(RESULTS)/6_final.odb
 	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_SDC=$(abspath $(RESULTS))/1_2_yosys.sdc \
 	  ECO_SLOW_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" DONT_USE="$(FLOW_DONT_USE)" \
 	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  ECO_PORT_HOLD_PORTS="$(ECO_PORT_HOLD_PORTS)" ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
 	  FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
 	  $(call run_layout_tcl,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
 	cat $(ECO)/eco.txt

@@ -49,7 +49,18 @@ proc footprint {} {
   return $state
 }
 
+# Worst hold slack from the decoder inputs and setup slack of the
+# credit input
+proc port_summary {label} {
+  set hold [find_timing_paths -path_delay min -from $::port_inputs -group_path_count 1]
+  set credit [find_timing_paths -path_delay max -from [get_ports dec_tx_credit] -group_path_count 1]
+  note [format "%-10s dec_* hold WNS %8.1f at %s, dec_tx_credit setup WNS %8.1f" $label \
+    [get_property $hold slack] [get_full_name [get_property $hold endpoint]] [get_property $credit slack]]
+}
+
+set port_inputs [get_ports $::env(ECO_PORT_HOLD_PORTS)]
 slack_summary before
+port_summary before
 
 # --------------------------------------------------------------------
 # Repair
@@ -57,6 +68,27 @@ slack_summary before
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+# The flow's extraction reads hold about 2 ps higher than the sign-off,
+# so the registers behind the decoder inputs are repaired to a larger
+# margin. Their hold uncertainty is raised by the difference for the
+# repair only, and set back before any output is written.
+set port_margin [expr {$::env(ECO_PORT_HOLD_MARGIN) - $hold_margin}]
+set port_uncertainty [expr {$::env(ECO_HOLD_UNCERTAINTY) + $port_margin}]
+set port_clock_pins {}
+foreach inst [get_fanout -from $port_inputs -endpoints_only -only_cells] {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} {
+      lappend port_clock_pins $pin
+    }
+  }
+}
+if {![llength $port_clock_pins]} {
+  utl::error FLW 982 "eco: no register behind $::env(ECO_PORT_HOLD_PORTS)"
+}
+set_clock_uncertainty -hold $port_uncertainty $port_clock_pins
+note [format "port margin: hold uncertainty %.1f ps at %d registers behind %s" \
+  $port_uncertainty [llength $port_clock_pins] $::env(ECO_PORT_HOLD_PORTS)]
 set setup_failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_failing  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 
@@ -137,6 +169,7 @@ if {$setup_failing || $hold_failing} {
   note "nothing to repair"
 }
 
+unset_clock_uncertainty -hold $port_clock_pins
 global_connect
 
 # --------------------------------------------------------------------
@@ -172,4 +205,5 @@ if {$changed} {
   file copy -force $::env(ECO_SPEF) $out_dir/$block_name.spef
 }
 slack_summary after
+port_summary after
 close $log

@@ -267,6 +267,20 @@ foreach {side label} {max setup min hold} {
     -digits 1 >> $budget_file
 }
 
+# Worst hold path from any decoder input, in full, for its budget
+set decoder_inputs [get_ports -quiet {dec_peer_up dec_tx_credit dec_rx_valid dec_rx_data[*] dec_rx_slot
+                                      dec_stop_valid dec_stop_slot}]
+set paths [find_timing_paths -from $decoder_inputs -path_delay min -group_path_count 1 -endpoint_path_count 1]
+if {![llength $paths]} {
+  fail "dec_* hold" "no hold path from the decoder inputs"
+}
+set path [lindex $paths 0]
+set start [get_full_name [get_property $path startpoint]]
+line [format "%-28s %10.1f ps  from %s at %s" "dec_* worst hold slack" [get_property $path slack] \
+  $start [get_full_name [get_property $path endpoint]]]
+report_checks -from [get_ports $start] -path_delay min -format full_clock_expanded -fields {slew cap} \
+  -digits 1 > [file rootname $out_file]_hold.txt
+
 # --------------------------------------------------------------------
 # Output
 # --------------------------------------------------------------------
