@@ -19,8 +19,9 @@ RTL_FILES ?= rtl/cpmd_pkg.sv $(filter-out rtl/cpmd_pkg.sv,$(wildcard rtl/*.sv)) 
 FUNC_SDC  := constraints/cpmd_func.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-FLOORPLAN_FILES := flow/config.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
-                   flow/macros.tcl flow/pdn.tcl flow/sdc.tcl flow/dont_use.tcl tools/tools.mk
+FLOORPLAN_FILES := flow/config.mk flow/plan.tcl flow/pins.tcl flow/pin_plan.tsv flow/pin_plan.py \
+                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/sdc.tcl flow/dont_use.tcl \
+                   tools/tools.mk
 PLACE_FILES     := flow/port_flops.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
 CTS_FILES       := flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_FILES     := flow/route.mk scripts/band_overflow.tcl
