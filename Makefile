@@ -30,7 +30,7 @@ ECO_FILES       := flow/eco.tcl
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
         timing timing_repair timing_cts timing_route timing_eco def picture doc_picture \
-        check check_floorplan check_vt versions clean
+        check check_floorplan check_vt check_pins versions clean
 all: final check
 
 # --------------------------------------------------------------------
@@ -345,6 +345,15 @@ check_floorplan: $(CHECK_DEF) $(SYNTH)/cpmd.v
 check_vt: $(CHECK_DEF)
 	python3 scripts/check_vt.py $<
 
+# Signal pins of the final layout, of the built LEF and of the
+# committed one, each held to the pin plan
+PIN_PLAN ?= flow/pin_plan.tsv
+check_pin_files = python3 scripts/check_pins.py --plan $(PIN_PLAN) \
+                  $(foreach file,$(1),--def $(file)) $(foreach file,$(2),--lef $(file))
+
+check_pins: $(FINAL)/cpmd.def $(VIEWS)/cpmd.lef
+	$(call check_pin_files,$(FINAL)/cpmd.def,$(VIEWS)/cpmd.lef views/cpmd.lef)
+
 versions: tool_versions
 
 clean:
@@ -366,7 +375,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff check_final power_slow_decoder power_units
-signoff: final views check_final equiv scan_check scan_capture reset_check gate_check
+signoff: final views check_final check_pins equiv scan_check scan_capture reset_check gate_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
 
 # Power on the partial load, from a second configuration that differs

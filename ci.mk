@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/cpmd.toml
 SIGNOFF_OUT    := build/signoff
 CI_CORES       ?= 6
 
-.PHONY: ci ci-layout ci-function ci-early ci-gate ci-checks
+.PHONY: ci ci-layout ci-function ci-early ci-gate ci-checks ci-pins
 
 # The RTL checks and the layout run side by side, the flow on THREADS
 # cores and sign-off on CI_CORES. After the flow every later step runs
@@ -16,7 +16,7 @@ ci:
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 ci-flow
-	$(MAKE) --no-print-directory -j 1 -k ci-gate equiv ci-early ci-checks \
+	$(MAKE) --no-print-directory -j 1 -k ci-gate equiv ci-early ci-checks ci-pins \
 	  GATE_DB=$(ECO)/cpmd.odb GATE_SPEF=$(ECO)/cpmd.spef \
 	  GATE_DRC=$$(test -f $(ECO)/eco_drc.rpt && echo $(ECO)/eco_drc.rpt || echo $(GATE_DRC))
 
@@ -77,3 +77,8 @@ ci-gate:
 # --------------------------------------------------------------------
 
 ci-checks: check scan_check scan_capture reset_check
+
+# The flow stops at the ECO, so its DEF and the committed LEF are held
+# to the pin plan. A missing DEF fails, as the gate does.
+ci-pins:
+	$(call check_pin_files,$(ECO)/cpmd.def,views/cpmd.lef)
