@@ -56,9 +56,10 @@ model against flat, largest gap       0.4 ps                                  vi
 ====================================  ======================================  ============
 
 The pins lie in the groups given in the following table, each with the
-span of its pin centres along its edge. The pin placer orders the pins
-of an edge by their logic, so groups of one edge can interleave. The
-LEF gives every pin's shape.
+span of its pin centres along its edge. The pin placer of release 1.1
+ordered the pins of an edge by their logic, so groups of one edge can
+interleave, and later releases keep its places (2.1). The LEF gives
+every pin's shape.
 
 =========  =====  ===========================================  =====  ===================
 Edge       Layer  Ports                                        Pins   Span (um)
@@ -127,6 +128,20 @@ the threshold-voltage layers, over the whole outline, so the chip
 routes no wire across the block. The supply pins on M9 lie inside the
 M9 obstruction. A chip tool must read them as pins of the block, which
 is the usual reading of such an abstract.
+
+2.1 Fixed pins
+--------------
+
+From release 1.2 on, the block keeps the signal pins of release 1.1,
+so a chip that routes to the 1.1 abstract needs no change at the
+block's edge. Each signal pin is placed from a committed pin plan,
+which was taken from the final layout of release 1.1 and gives the
+edge, layer, centre and shape of every signal pin. The pin placer no
+longer runs. Before sign-off the pin check holds the final DEF, the
+LEF abstract of the build and the committed one to the plan, and
+fails on a missing, extra or moved pin. The pins can therefore change
+only with a new plan. The supply pins are not in the plan and follow
+the power grid (3.1).
 
 3 Supply
 ========
