@@ -6,6 +6,7 @@
 import argparse
 import itertools
 import random
+import re
 import sys
 
 from trace_chains import Graph, TraceError, evaluate, read_liberty, read_netlist, trace, write_chain_table
@@ -172,9 +173,9 @@ def clock_gates(graph):
 
 def behind(graph, gate):
     """Scan flops clocked through a gate, over buffers and inverters,
-    and the count of other loads of the gated clock."""
+    and the other loads of the gated clock."""
     flops = []
-    others = 0
+    others = []
     pending = [graph.pin_net(gate, "GCLK")]
     seen = set()
     while pending:
@@ -191,8 +192,21 @@ def behind(graph, gate):
             elif pin == "CLK" and graph.is_scan_flop(instance):
                 flops.append(instance)
             else:
-                others += 1
-    return sorted(flops), others
+                others.append(instance)
+    return sorted(flops), sorted(others)
+
+
+def clocked_text(graph, flops, others):
+    """Registers and other loads behind a gate, the largest first."""
+    registers = {}
+    for flop in flops:
+        name = re.sub(r"(\[\d+\])?(\$_\w+)?$", "", flop)
+        registers[name] = registers.get(name, 0) + 1
+    parts = [f"{name} ({count})" for name, count in sorted(registers.items(), key=lambda item: -item[1])]
+    parts += [f"{name} ({graph.cell_of(name)})" for name in others]
+    if len(parts) > 6:
+        parts = parts[:6] + [f"{len(parts) - 6} more"]
+    return ", ".join(parts) if parts else "nothing"
 
 
 def cone_flops(graph, net):
@@ -301,18 +315,28 @@ def main():
 
         # Gates and enable pairs
         cases = []
+        untested = []
         for number, gate in enumerate(gates):
             enable_net = graph.pin_net(gate, "ENA")
             flops, others = behind(graph, gate)
             cone = cone_flops(graph, enable_net)
             test_enable = test_enable_text(graph, functions, gate, inputs)
+            clocked = clocked_text(graph, flops, others)
             print(f"gate {gate}: ENA on {enable_net} from {len(cone)} scan flops, SE follows {test_enable}, "
-                  f"{len(flops)} scan flops and {others} other loads behind GCLK")
+                  f"{len(flops)} scan flops and {len(others)} other loads behind GCLK")
+            print(f"  clocks {clocked}")
+            reason = None
+            text = f"clocks {clocked}"
             if not flops:
-                print("  not tested: no scan flop behind the gate")
-                continue
-            if not cone or len(cone) > arguments.cone_limit:
-                print(f"  not tested: the enable cone holds {len(cone)} scan flops")
+                reason = "no scan flop behind the gate"
+            elif not cone:
+                reason = "no scan flop in the enable cone"
+            elif len(cone) > arguments.cone_limit:
+                reason = f"more scan flops in the enable cone than the {arguments.cone_limit} searched"
+                text = f"{len(cone)} in the enable cone, {text}"
+            if reason:
+                print(f"  not tested: {reason}")
+                untested.append((gate, reason, text))
                 continue
             # A gate is tested only where a running clock would change a
             # flop behind it in A too, because a closed gate is otherwise
@@ -339,13 +363,16 @@ def main():
             if chosen is None:
                 tries = arguments.tries
                 if not found["pair"]:
-                    print(f"  not tested: no load in {tries} tries sets the enable low and then high")
+                    reason = (f"no load in {tries} tries, with three cone flops flipped at most, "
+                              "sets the enable low and then high")
                 elif not found["low"]:
-                    print(f"  not tested: with the enable low, the flops behind the gate would keep "
-                          f"their value under a running clock too ({tries} loads)")
+                    reason = (f"with the enable low, the flops behind the gate would keep their value "
+                              f"under a running clock too ({tries} loads)")
                 else:
-                    print(f"  not tested: no load in {tries} tries changes a flop behind the gate "
-                          "with the enable low and with it high")
+                    reason = (f"no load in {tries} tries changes a flop behind the gate with the enable "
+                              "low and with it high")
+                print(f"  not tested: {reason}")
+                untested.append((gate, reason, text))
                 continue
             low, high, flop, expect_low, expect_high, changed_low, changed_high = chosen
             chain, position = place[flop]
@@ -376,6 +403,15 @@ def main():
                     if text.strip("-"):
                         out.write(f"expect {label} {chain['index']} {text}\n")
             out.write("end\n")
+
+    # Untested gates by reason
+    reasons = {}
+    for gate, reason, text in untested:
+        reasons.setdefault(reason, []).append((gate, text))
+    for reason, items in sorted(reasons.items(), key=lambda item: -len(item[1])):
+        print(f"not tested, {len(items)} gates: {reason}")
+        for gate, text in items:
+            print(f"  {gate}  {text}")
     print(f"capture_patterns: {len(cases)} of {len(gates)} clock gates with a pattern pair")
     return 0
 
