@@ -740,6 +740,7 @@ release 1.0, final              4 of 5       FAIL, every gate changes     58 s
 release 1.0, ``SE`` rewired     4 of 5       PASS                         66 s
 to ``scan_en`` (stand-in)
 release 1.1 candidate, final    50 of 93     PASS                         114 s
+release 1.1 (902ab0f), final    50 of 93     PASS                         122 s
 ==============================  ===========  ===========================  ======
 
 The release 1.0 run was made with
@@ -772,22 +773,118 @@ with the new ties (27,793 scan flops on 16 chains, which also pass
 ``scan_check``). Synthesis now adds 72 gates of its own to the 21 of the
 RTL. Of the 93 gates, 50 were tested and passed, among them the four of
 the table above with 4,057, 4,157, 473 and 137 flops changed in B and
-none in A. The 43 gates that were not tested are listed in the
-following table.
+none in A.
 
-==================================================  =====  ==================================
-Gates                                               Count  Reason
-==================================================  =====  ==================================
-gates of the sample, a-priori, boundary and stack   16     no scan flop behind the gate, only
-memories                                                   a memory macro
-``u_writer_gate`` and 19 synthesized gates          20     with the enable low the flops would
-                                                           keep their value under a running
-                                                           clock too
-synthesized gates                                   7      17 to 38 scan flops in the enable
-                                                           cone, more than the 16 searched
-==================================================  =====  ==================================
+The release 1.1 final netlist was built again from commit 902ab0f with
+``make final`` in a clean clone and checked with the following command,
+in which ``<scratch>`` is an empty folder and ``<release>`` the build
+folder of that clone.
 
-5.3 Limits
+.. code-block:: text
+
+   make -o <scratch>/netlist/cpmd.v scan_capture BUILD=build/cpmd NETCHECK=<scratch> \
+        NETCHECK_THREADS=4 SCAN_NETLIST=<release>/final/cpmd.v
+
+The option ``-o`` skips writing the checked netlist from a layout,
+because ``build/cpmd`` held none and the check reads ``SCAN_NETLIST``
+alone. The run passed in 122 s with the same 50 of 93 gates as the
+candidate, and the four gates of the table above changed the same
+4,057, 4,157, 473 and 137 flops in B. The command was run a second
+time after the pattern search was extended to name what each untested
+gate clocks. It wrote a pattern file identical to that of the first run
+and used the simulator program built there, so its time leaves out the
+build. Its last lines were the following.
+
+.. code-block:: text
+
+   capture_patterns: 50 of 93 clock gates with a pattern pair
+   CAPTURE PASS: 50 gates, 100 captures, 101 shift phases of 1843 cycles
+   scan_capture: exit 0 after 116 s
+
+5.3 Gates not reached
+---------------------
+
+The pattern search ends its log with every untested gate, grouped by
+reason, and names the registers or other loads behind each one. On the
+release 1.1 final netlist, 43 gates were not tested for one of the
+three reasons in the following table. No gate was left untested for
+lack of a load pair or for an enable cone without scan flops.
+
+======  =====  ==========================================================
+Reason  Gates  Meaning
+======  =====  ==========================================================
+hold    20     With the enable low, every flop behind the gate keeps its
+               value under a running clock too, in every load tried, so
+               a closed gate cannot be told from an open one.
+memory  16     No scan flop is behind the gate. Its only load is the
+               memory macro ``u_macro`` of the same wrapper, which the
+               chains cannot observe.
+cone    7      The enable cone holds more scan flops than the 16 that the
+               search takes (``--cone-limit``). The count is given in the
+               table below.
+======  =====  ==========================================================
+
+The registers behind the ``hold`` gates keep a load condition of their
+own. The ``kept_data`` and ``kept_valid`` registers of the boundary
+store load only when ``read_2`` of their requester is set, and
+synthesis gated their clock with the same signal. The sample writer
+loads each of its registers only when it takes a word (``take_first``
+or ``take_word``), and ``u_writer_gate`` opens on the same condition.
+
+The untested gates are listed in the following table, in the order of
+the log.
+
+==========================================================  ==================================================  ==========
+Gate                                                        Clocks                                              Reason
+==========================================================  ==================================================  ==========
+``clockgate$_15``                                           30 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_16``                                           30 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_17``                                           30 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_18``                                           29 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_19``                                           29 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_20``                                           29 flops of ``u_boundary_store.kept_data[0]``       hold
+``clockgate$_21``                                           28 of ``kept_data[0]``, 1 of ``kept_valid``         hold
+``clockgate$_22``                                           30 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_23``                                           30 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_24``                                           30 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_25``                                           29 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_26``                                           29 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_27``                                           29 flops of ``u_boundary_store.kept_data[1]``       hold
+``clockgate$_28``                                           28 of ``kept_data[1]``, 1 of ``kept_valid``         hold
+``clockgate$_45``                                           29 flops of ``u_boundary_store.kept_data[2]``       hold
+``clockgate$_46``                                           29 flops of ``u_boundary_store.kept_data[2]``       hold
+``clockgate$_47``                                           29 flops of ``u_boundary_store.kept_data[2]``       hold
+``clockgate$_48``                                           29 flops of ``u_boundary_store.kept_data[2]``       hold
+``clockgate$_49``                                           28 flops of ``u_boundary_store.kept_data[2]``       hold
+``u_writer_gate.u_icg``                                     172 flops of ``u_writer`` (``mem_*``, ``done_*``)   hold
+``g_engine[0].u_engine.g_stack[0].u_stack.u_gate.u_icg``    ``u_macro``, ``fakeram7_64x256``                    memory
+``g_engine[0].u_engine.g_stack[1].u_stack.u_gate.u_icg``    ``u_macro``, ``fakeram7_64x256``                    memory
+``g_engine[1].u_engine.g_stack[0].u_stack.u_gate.u_icg``    ``u_macro``, ``fakeram7_64x256``                    memory
+``g_engine[1].u_engine.g_stack[1].u_stack.u_gate.u_icg``    ``u_macro``, ``fakeram7_64x256``                    memory
+``u_apriori_store.g_slot[0].g_half[0].u_mem.u_gate.u_icg``  ``u_macro``, ``fakeram7_128x64``                    memory
+``u_apriori_store.g_slot[0].g_half[1].u_mem.u_gate.u_icg``  ``u_macro``, ``fakeram7_128x64``                    memory
+``u_apriori_store.g_slot[1].g_half[0].u_mem.u_gate.u_icg``  ``u_macro``, ``fakeram7_128x64``                    memory
+``u_apriori_store.g_slot[1].g_half[1].u_mem.u_gate.u_icg``  ``u_macro``, ``fakeram7_128x64``                    memory
+``u_boundary_store.g_slot[0].u_mem.u_gate.u_icg``           ``u_macro``, ``fakeram7_64x256``                    memory
+``u_boundary_store.g_slot[1].u_mem.u_gate.u_icg``           ``u_macro``, ``fakeram7_64x256``                    memory
+``u_sample_store.g_slot[0].g_half[0].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``u_sample_store.g_slot[0].g_half[1].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``u_sample_store.g_slot[1].g_half[0].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``u_sample_store.g_slot[1].g_half[1].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``u_sample_store.g_slot[2].g_half[0].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``u_sample_store.g_slot[2].g_half[1].u_mem.u_gate.u_icg``   ``u_macro``, ``fakeram_256x128``                    memory
+``clockgate$_1``                                            18 flops of ``u_scheduler.pass_fields``             cone, 38
+``clockgate$_2``                                            18 flops of ``u_scheduler`` (``pass_*``)            cone, 38
+``clockgate$_3``                                            25 flops of ``u_exchange.u_rx_link.ap_we_*``        cone, 35
+``clockgate$_4``                                            25 flops of ``u_exchange.u_rx_link.ap_we_data``     cone, 35
+``clockgate$_5``                                            24 flops of ``u_exchange.u_rx_link`` (``ap_we_*``,  cone, 35
+                                                            ``reply_done_slot``)
+``clockgate$_6``                                            21 flops of ``u_exchange.u_rx_link.held_llr``       cone, 17
+``clockgate$_7``                                            20 flops of ``u_exchange.u_rx_link``                cone, 17
+                                                            (``held_llr``, ``pair_*``)
+==========================================================  ==================================================  ==========
+
+5.4 Limits
 ----------
 
 - A memory gate drives only its macro, so an enable stuck low there is
