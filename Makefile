@@ -21,7 +21,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 FLOORPLAN_FILES := flow/config.mk flow/plan.tcl flow/pins.tcl flow/scan_swap.tcl \
                    flow/macros.tcl flow/pdn.tcl flow/sdc.tcl flow/dont_use.tcl tools/tools.mk
-PLACE_FILES     := flow/port_flops.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
+PLACE_FILES     := flow/port_flops.tcl flow/spares.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+                   flow/scan_tree.tcl
 CTS_FILES       := flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_FILES     := flow/route.mk scripts/band_overflow.tcl
 FINISH_FILES    := flow/final_report.tcl

@@ -156,3 +156,9 @@ foreach port $ports {
 }
 
 utl::info FLW 932 "port_flops: $placed port registers placed at their pins"
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+source [file join [file dirname [info script]] spares.tcl]

@@ -161,9 +161,11 @@ proc pin_spot {bterm} {
 # Flops by clock
 # --------------------------------------------------------------------
 
+# Spare flops are plain flops, and stay out of scan even where an
+# ECO has made one of them a scan flop.
 set by_clock [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set clock [clock_root [[$inst findITerm CLK] getNet]]
   lassign [centre $inst] x y
   dict lappend by_clock $clock [list $inst $x $y]
@@ -266,6 +268,7 @@ close $report
 # The port registers were held at their pins through global placement
 # and are now left to the detailed placer, which moves them little.
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "LOCKED" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
     $inst setPlacementStatus PLACED
   }
