@@ -196,9 +196,11 @@ for {set row 0} {$row < $spare_rows} {incr row} {
     if {[llength $pins] > [llength $ties] * $spare_tie_pins} {
       utl::error FLW 973 "spares: [llength $pins] inputs in group $group, more than [llength $ties] ties may drive"
     }
+    # A net may not take the name of its tie cell, since Verilog
+    # readers refuse a net and an instance of one name.
     set index 0
     foreach tie $ties {
-      set net [odb::dbNet_create $block "spare_${group}_tie$index"]
+      set net [odb::dbNet_create $block "spare_${group}_tie${index}_net"]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net
