@@ -19,6 +19,7 @@ set limits {
   row_min         14.0
   chains          16
   apb_chain       15
+  spare_groups    48
 }
 
 # --------------------------------------------------------------------
@@ -421,7 +422,8 @@ foreach inst [$block getInsts] {
   if {[string match SDF* $master] && ![dict exists $seen [$inst getName]]} {
     incr loose
   }
-  if {[string match DFF* $master]} {
+  # Spare flops stay out of scan, ahead of any ECO that uses them
+  if {[string match DFF* $master] && ![string match spare_* [$inst getName]]} {
     set name [string map {\\ {}} [$inst getName]]
     set allowed 0
     foreach pattern [dict get $settings SCAN_EXCLUDE] {
@@ -439,6 +441,37 @@ rule chains [expr {![llength $chain_faults]}] "[llength $lengths] chains of $spa
 rule scan_outputs [expr {![llength $crowded_outputs]}] "each scan output net holds its port and driver alone [lrange $crowded_outputs 0 2]"
 rule chained_flops [expr {$loose == 0}] "$loose scan flops outside the chains"
 rule plain_flops [expr {![llength $plain_bad]}] "flops outside scan are the synchronizers only [lrange $plain_bad 0 2]"
+
+# --------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------
+
+# Every group holds the same cells, fixed, RVT, with each input on one
+# of the group's own tie nets and every other output open.
+set groups [dict create]
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_([^_]+)_([a-z]+[0-9]+)$} $name -> group role]} continue
+  set master [[$inst getMaster] getName]
+  dict lappend groups $group "$role $master"
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED} || ![string match *_ASAP7_75t_R $master]} {
+    lappend spare_faults "$name [$inst getPlacementStatus] $master"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+    set net [$iterm getNet]
+    set tie_net [expr {$net ne "NULL" && [string match "spare_${group}_tie*" [$net getName]]}]
+    if {[$iterm isOutputSignal] ? ($net ne "NULL" && !($tie_net && [string match tie* $role])) : !$tie_net} {
+      lappend spare_faults "$name/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+    }
+  }
+}
+set contents [lsort -unique [lmap {group cells} $groups {lsort $cells}]]
+rule spare_groups [expr {[dict size $groups] == [dict get $limits spare_groups] && [llength $contents] == 1}] \
+  "[dict size $groups] spare groups of [llength [lindex $contents 0]] cells, [llength $contents] kinds of group"
+rule spare_cells [expr {[dict size $groups] && ![llength $spare_faults]}] \
+  "spare cells fixed, RVT, inputs tied and outputs open [lrange $spare_faults 0 2]"
 
 puts "check_floorplan: [expr {$failed ? "FAIL, $failed rules" : "PASS"}]"
 exit [expr {$failed ? 1 : 0}]
