@@ -296,6 +296,11 @@ $(CONGESTION_PNG): $(UNIT_DEF) $(CONGESTION_REPORT) scripts/unit_picture.py
 doc_unit_picture: $(UNIT_DEF) scripts/unit_picture.py
 	$(draw_units) --png doc/images/cpmd_units.png $<
 
+# The same picture with the spare cell groups marked
+.PHONY: doc_spare_picture
+doc_spare_picture: $(UNIT_DEF) scripts/unit_picture.py
+	$(draw_units) --spares --png doc/images/cpmd_spares.png $<
+
 # Timing in the functional mode, by the committed constraints, after
 # detailed placement, after the setup repair and after the clock tree
 timing: $(BUILD)/timing/3_place/summary.txt

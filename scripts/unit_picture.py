@@ -111,6 +111,8 @@ MEMORY_FILL = "#f2efe6"
 MEMORY_FRAME = "#303030"
 HORIZONTAL_MARK = "#000000"
 VERTICAL_MARK = "#00b7c7"
+SPARE_MARK = "#e7298a"
+SPARE = re.compile(r"^spare_([^_]+)_")
 
 
 def unit_colour(unit):
@@ -360,7 +362,17 @@ def colour_value(text):
     return int(text.lstrip("#"), 16)
 
 
-def render(design, units, area, width, edges, boxes, path):
+def spare_groups(design):
+    groups = {}
+    for name, master, box in design.cells:
+        match = SPARE.match(name)
+        if match and box is not None:
+            x0, y0, x1, y1 = groups.get(match.group(1), box)
+            groups[match.group(1)] = (min(x0, box[0]), min(y0, box[1]), max(x1, box[2]), max(y1, box[3]))
+    return groups
+
+
+def render(design, units, area, width, edges, boxes, spares, path):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("cpmd")
@@ -394,6 +406,9 @@ def render(design, units, area, width, edges, boxes, path):
             kdb.DBox(cx - half_w / 2, cy - half_h / 2, cx + half_w / 2, cy + half_h / 2))
     for bx0, by0, bx1, by1 in boxes:
         top.shapes(layer(("box",))).insert(kdb.DBox(bx0, by0, bx1, by1))
+    for sx0, sy0, sx1, sy1 in spares:
+        cx, cy, half = (sx0 + sx1) / 2, (sy0 + sy1) / 2, 5 * scale
+        top.shapes(layer(("spare",))).insert(kdb.DBox(cx - half, cy - half, cx + half, cy + half))
     top.shapes(layer(("die",))).insert(kdb.DBox(*design.die))
 
     view = klay.LayoutView()
@@ -417,6 +432,8 @@ def render(design, units, area, width, edges, boxes, path):
         elif key[0] == "edge":
             colour = HORIZONTAL_MARK if key[1] == "horizontal" else VERTICAL_MARK
             node.fill_color, node.frame_color = colour_value(colour), colour_value("#000000")
+        elif key[0] == "spare":
+            node.fill_color, node.frame_color, node.width = colour_value(SPARE_MARK), colour_value("#000000"), 2
         else:
             node.dither_pattern = 1
             node.frame_color, node.width = colour_value("#000000"), 2 if key[0] == "box" else 1
@@ -444,9 +461,9 @@ def pixel(area, width, height, x, y):
     return (x - x0) / (x1 - x0) * width, (y1 - y) / (y1 - y0) * height
 
 
-def annotate(raw, final, area, width, height, memories, spots, edges, title, comment):
+def annotate(raw, final, area, width, height, memories, spots, edges, spares, title, comment):
     font = "DejaVu-Sans"
-    strip = 80 if edges else 58
+    strip = 80 if edges or spares else 58
     command = ["convert", raw, "-gravity", "South", "-background", "#ffffff", "-splice", f"0x{strip}"]
     command += ["-font", font, "-fill", "#202020", "-pointsize", "11", "-gravity", "Center"]
     for name, (mx0, my0, mx1, my1) in memories:
@@ -487,6 +504,11 @@ def annotate(raw, final, area, width, height, memories, spots, edges, title, com
                     "-stroke", "none", "-fill", "#202020",
                     "-annotate", f"+32+{line}", "horizontal overflow edge",
                     "-annotate", f"+212+{line}", "vertical overflow edge"]
+    if spares:
+        line += 22
+        command += ["-fill", SPARE_MARK, "-stroke", "#000000", "-draw", f"rectangle 8,{line} 20,{line + 12}",
+                    "-stroke", "none", "-fill", "#202020",
+                    "-annotate", f"+28+{line}", f"spare cell group ({spares}), enlarged"]
     command += ["-fill", "#606060", "-gravity", "NorthEast", "-annotate", f"+8+{line}", title]
     command += ["-set", "comment", comment, "-define", "png:exclude-chunks=date,time", "-colors", "256", f"PNG8:{final}"]
     subprocess.run(command, check=True)
@@ -540,6 +562,7 @@ def main():
     parser.add_argument("--box", action="append", type=corners, default=[], metavar="X0,Y0,X1,Y1")
     parser.add_argument("--area", type=corners, metavar="X0,Y0,X1,Y1")
     parser.add_argument("--table", metavar="FILE")
+    parser.add_argument("--spares", action="store_true", help="mark the groups of spare_* cells")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--title", default="")
     args = parser.parse_args()
@@ -566,15 +589,22 @@ def main():
             stream.close()
             sys.stdout.write(open(args.table).read())
 
+    spares = list(spare_groups(design).values()) if args.spares else []
+    if args.spares:
+        if not spares:
+            sys.exit(f"unit_picture: {args.def_file} holds no spare_* cells")
+        print(f"unit_picture: {len(spares)} spare groups")
+
     area = args.area or design.die
     folder = tempfile.mkdtemp(prefix="unit_picture.")
     try:
         raw = os.path.join(folder, "raw.png")
-        height, memories = render(design, units, area, args.width, edges, args.box, raw)
+        height, memories = render(design, units, area, args.width, edges, args.box, spares, raw)
         title = args.title or args.def_file
         if args.congestion:
             title += ", " + os.path.basename(args.congestion)
-        annotate(raw, args.png, area, args.width, height, memories, label_spots(design, units), edges, title,
+        annotate(raw, args.png, area, args.width, height, memories, label_spots(design, units), edges, len(spares),
+                 title,
                  f"Made by scripts/unit_picture.py from {args.def_file}")
     finally:
         shutil.rmtree(folder)
