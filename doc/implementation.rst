@@ -319,6 +319,90 @@ them.
    kept instances by hierarchy, so every other cell is given the unit
    of most of its neighbours. Made by ``make doc_unit_picture``.
 
+4.6 Spare cells
+---------------
+
+Groups of spare cells are spread over the rows so that a later logic
+change can be made in the metal layers alone. Every point of the rows,
+in both engine bands, in the centre and at the west and east ends,
+must lie within 30 um of a group, measured in a straight line to the
+group's centre.
+
+The groups stand on a grid of columns and rows over the core (297.97
+by 235.17 um), each at the centre of its grid cell. An open cell is
+farthest from its group at the corners, at half the cell's diagonal.
+Where a grid point falls on a memory, a halo, a density screen or a
+tap, the group moves to the nearest free row span that holds it, which
+lengthens the reach. The candidate grids are compared in the following
+table, with the reach measured on the placed rows of run sp1.
+
+=========  ===============  ==============  ==================  ===========
+Grid       Groups           Pitch (um)      Half diagonal (um)  Measured
+=========  ===============  ==============  ==================  ===========
+7 x 5      35               42.57 x 47.03   31.7                34.2 um
+8 x 5      40               37.25 x 47.03   30.0                33.5 um
+7 x 6      42               42.57 x 39.20   28.9                32.3 um
+8 x 6      48               37.25 x 39.20   27.0                27.4 um
+=========  ===============  ==============  ==================  ===========
+
+The grid of 8 columns and 6 rows, 48 groups, is used. Of these, 29
+stand at their grid point and 19 move, by up to 23.5 um beside the
+sample memories. The farthest point of the rows lies 27.4 um from its
+nearest group, at (153.0, 115.7) um, between the two density screens
+of the centre. The reach is measured at every micron along every
+fourth row (1.08 um apart), and the placement step stops the flow if
+it exceeds 30 um. With 7 by 6 the step stops at 32.3 um.
+
+Each group holds the cells of the following table, all RVT and none
+on the flow's cell bars. The kit has no ``OA21x1``, and its ``XOR2x2``
+is narrower than its ``XOR2x1``.
+
+================  =====  ==========  ===========  ============
+Cell              Count  Width (um)  Area (um2)   Total (um2)
+================  =====  ==========  ===========  ============
+``INVx1``         2      0.162       0.0437       0.0875
+``BUFx2``         1      0.270       0.0729       0.0729
+``NAND2x1``       2      0.324       0.0875       0.1750
+``NOR2x1``        2      0.324       0.0875       0.1750
+``AO21x1``        1      0.324       0.0875       0.0875
+``OA21x2``        1      0.378       0.1021       0.1021
+``XOR2x2``        1      0.594       0.1604       0.1604
+``DFFHQNx1``      2      1.080       0.2916       0.5832
+``TIELOx1``       3      0.162       0.0437       0.1312
+group             15     5.832                    1.5746
+================  =====  ==========  ===========  ============
+
+The 48 groups hold 720 cells and 75.6 um2, which is 0.33% of the
+22,981 um2 of standard cells placed in run sp1, against a bound of 1%
+(230 um2), and 0.25% of the 29,946 um2 of its final DEF.
+
+The cells of a group stand side by side in one row. Each of the 23
+inputs, the flops' ``CLK`` and ``D`` among them, is tied low, eight at
+most to a tie cell, and the outputs are left without a net. The
+instances are named ``spare_<group>_<cell>`` and the tie nets
+``spare_<group>_tie<n>_net``, with the group named by column and row
+(``c3r2``). A tie net must not take its tie cell's name, which
+Verilog readers refuse. The channels between facing memory pins hold the only rows
+of the west ends, so a group may stand in a channel, but only in a
+lane down its middle, away from the pins on both sides.
+
+The groups are placed after the port registers and ahead of global
+placement, by ``flow/spares.tcl``. Every cell is fixed and every cell
+and tie net is marked dont_touch in the database, so that the buffer
+removal, the resizer, the tree builder and the ECO leave them as they
+are. The resizer reports the tie nets as constant outputs that hold
+too many pins and leaves them. The sign-off bounds fanout by the
+Liberty and SDC limits alone, which set none for these cells. In run
+sp1 each of the 720 cells had the same master, place and orientation,
+fixed and marked, in the ECO database as after global placement.
+
+.. figure:: images/cpmd_spares.png
+   :width: 100%
+
+   Figure 2. Spare cell groups of run sp1 (final DEF) over the cells
+   coloured by unit, each group marked by a square larger than the
+   group itself. Made by ``make doc_spare_picture``.
+
 5 Power grid
 ============
 
@@ -369,10 +453,12 @@ Chains   Clock         Flops
 
 Each chain runs up the west half of its region and back down the east
 half in 5 um bands, so that both ends lie toward the south edge. No
-chain ends on a synchronizer's first stage. The scan input and output
-of each chain pass through a port buffer placed at the pin, and each
-scan output moves to a net of its own. The tie that held the outputs
-low in the RTL also holds other constant pins, which keep it.
+chain ends on a synchronizer's first stage. The spare flops (4.6) are
+plain flops and are kept out of the chains by name. The scan input
+and output of each chain pass through a port buffer placed at the
+pin, and each scan output moves to a net of its own. The tie that
+held the outputs low in the RTL also holds other constant pins, which
+keep it.
 
 The global placement's repair buffers ``scan_en`` into a tree of
 inverters some 20 levels deep. Right after stitching, that tree is
@@ -413,7 +499,8 @@ floorplan         ``flow/dont_use.tcl``,              ``2_1_floorplan.odb``
 memories          ``flow/macros.tcl``                 ``2_2_floorplan_macro.odb``
 taps              stock                               ``2_3_floorplan_tapcell.odb``
 power grid        ``flow/pdn.tcl``                    ``2_4_floorplan_pdn.odb``
-global placement  ``flow/port_flops.tcl`` before,     ``3_3_place_gp.odb``
+global placement  ``flow/port_flops.tcl`` and         ``3_3_place_gp.odb``
+                  ``flow/spares.tcl`` before,
                   ``flow/global_place_post.tcl``,
                   ``flow/scan_stitch.tcl`` and
                   ``flow/scan_tree.tcl`` after
@@ -819,7 +906,10 @@ scan chains           16, chain 15 on ``pclk`` and the others on
                       ``scan_out``, none ending on a first synchronizer
                       stage, every scan flop on a chain, each scan
                       output net holding its port and driver alone
-plain flops           the reset synchronizers only
+plain flops           the reset synchronizers only, spare flops aside
+spare groups          48, all alike, every cell fixed and RVT, every
+                      input on a tie net of its group, every output but
+                      the ties' without a net
 SLVT share            at most 35% of the cells, taps and fillers aside
 flops, clock gates    LVT or RVT
 and clock buffers

@@ -199,6 +199,10 @@ chains by location after global placement: 15 on ``core_clk`` and 1
 on ``pclk``. No chain ends on a synchronizer's first stage. The scan
 ports stand in the RTL, with ``scan_out`` tied low until stitching.
 
+The spare flops, placed for metal-only ECOs, are not scanned. A
+register that an ECO makes from a spare flop is not scanned either,
+so its state is neither loaded nor observed by the scan chains.
+
 3 Number formats and arithmetic
 ===============================
 
