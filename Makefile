@@ -22,7 +22,8 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 FLOORPLAN_FILES := flow/config.mk flow/plan.tcl flow/pins.tcl flow/pin_plan.tsv flow/pin_plan.py \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/sdc.tcl flow/dont_use.tcl \
                    tools/tools.mk
-PLACE_FILES     := flow/port_flops.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/scan_tree.tcl
+PLACE_FILES     := flow/port_flops.tcl flow/spares.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
+                   flow/scan_tree.tcl
 CTS_FILES       := flow/cts.mk flow/cts_prepare.tcl flow/cts.tcl
 ROUTE_FILES     := flow/route.mk scripts/band_overflow.tcl
 FINISH_FILES    := flow/final_report.tcl
@@ -302,6 +303,11 @@ $(CONGESTION_PNG): $(UNIT_DEF) $(CONGESTION_REPORT) scripts/unit_picture.py
 
 doc_unit_picture: $(UNIT_DEF) scripts/unit_picture.py
 	$(draw_units) --png doc/images/cpmd_units.png $<
+
+# The same picture with the spare cell groups marked
+.PHONY: doc_spare_picture
+doc_spare_picture: $(UNIT_DEF) scripts/unit_picture.py
+	$(draw_units) --spares --png doc/images/cpmd_spares.png $<
 
 # Timing in the functional mode, by the committed constraints, after
 # detailed placement, after the setup repair and after the clock tree
