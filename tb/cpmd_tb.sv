@@ -1723,24 +1723,26 @@ module cpmd_tb;
   // Core reset alone in mid-traffic
   bit config_written = 1'b0;
 
+  // What the core held is gone, and its counters restart
+  function automatic void core_reset_begin();
+    core_rst_n  = 1'b0;
+    core_quiet  = 1'b1;
+    expect_link = 1'b0;
+    forget_limits();
+    waiting.delete();
+    frame_order.clear();
+    clear_counts();
+    complete_count = 0;
+  endfunction
+
   task automatic core_reset_pulse(input int hold, input int limit_after);
     int waits;
     int offset;
     offset = test_random.range(50, func_period_ps - 50);
     @(negedge core_clk);
     #(offset * 1ps);
-    core_rst_n  = 1'b0;
-    core_quiet  = 1'b1;
-    expect_link = 1'b0;
+    core_reset_begin();
     note($sformatf("core reset asserted %0d ps after a falling edge", offset));
-
-    // what the core held is gone, and its counters restart
-    forget_limits();
-    waiting.delete();
-    frame_order.clear();
-    clear_counts();
-    complete_count = 0;
-
     wait_core(hold);
     apb_check(REG_CONFIG, config_value, '1, "CONFIG during core reset");
     apb_check(REG_IRQ_ENABLE, 32'(irq_enable), '1, "IRQ_ENABLE during core reset");
@@ -1765,6 +1767,66 @@ module cpmd_tb;
     while (!config_written && !abort_run) @(negedge pclk);
   endtask
 
+  // Handover cut short by a core reset, with the block drained
+  //
+  // Times count from the pclk falling edge N ahead of the cut write's
+  // setup phase, so the write is decoded at N + 15 ns. The core reset
+  // falls about 12 ns ahead of that, late enough for the write to be
+  // taken and early enough for the APB side to see the reset while the
+  // request is up. The release lets the core out about 6 ns after the
+  // request rose, so the core takes the value from the cut request and
+  // the APB side must still repeat the handover (I 4.3).
+  localparam realtime CUT_ASSERT  = 2ns;
+  localparam realtime CUT_RELEASE = 28ns;
+
+  // The write after the STATUS read is decoded in the cycle in which the
+  // repeated handover sees its acknowledge, and is taken once that
+  // acknowledge has fallen and crossed back, 4 pclk cycles later.
+  localparam int CUT_EXTRA_WAITS = 4;
+
+  task automatic cut_handover(input int limit_cut, input int limit_after);
+    int          lone_waits;
+    int          waits;
+    logic [31:0] data;
+    realtime     start;
+
+    write_config(limit_after, lone_waits);
+
+    @(negedge pclk);
+    start = $realtime;
+    fork
+      begin
+        #(CUT_ASSERT);
+        @(negedge core_clk);
+        core_reset_begin();
+        note($sformatf("core reset asserted %0.3f ns after the pclk edge ahead of a CONFIG write",
+                       ($realtime - start) / 1ns));
+        #(start + CUT_RELEASE - $realtime);
+        core_release = 1'b1;
+      end
+    join_none
+    write_config(limit_cut, waits);
+    note($sformatf("CONFIG write cut short by a core reset took %0d wait states", waits));
+
+    apb_read(REG_STATUS, data);
+    if (data[2] !== 1'b1) begin
+      errors++;
+      $error("STATUS bit 2 after a handover cut by a core reset: expected 1 (repeated handover busy), seen %b",
+             data[2]);
+    end
+
+    write_config(limit_after, waits);
+    if (waits != lone_waits + CUT_EXTRA_WAITS) begin
+      errors++;
+      $error("CONFIG write behind a repeated handover: expected %0d wait states (%0d of a lone write and %0d of the repeat), seen %0d",
+             lone_waits + CUT_EXTRA_WAITS, lone_waits, CUT_EXTRA_WAITS, waits);
+    end
+
+    wait_link();
+    expect_link = 1'b1;
+    check_status(1'b1);
+  endtask
+
   task automatic run_core_reset();
     cycle_limit = 80000;
     start_run();
@@ -1783,6 +1845,13 @@ module cpmd_tb;
     core_reset_pulse(12, 3);
     expect_next_limit(3);
     wait_frames_done(frames_done + 3);
+    finish_checks();
+
+    // a handover cut short, then one frame at the limit written behind it
+    cut_handover(5, 2);
+    expect_next_limit(2);
+    source_on = 1'b1;
+    wait_frames_done(frames_done + 1);
     finish_checks();
   endtask
 
