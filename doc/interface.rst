@@ -259,6 +259,39 @@ latches the limit at its frame's first pass, so a change never moves a
 frame that is already running. A limit lowered below a running frame's
 count has no effect on that frame.
 
+A core reset can cut a handover short while its request is up. The
+APB side ends that handover when it sees the core in reset, and a
+``CONFIG`` write that started it completes then. Once the APB side
+sees the core out of reset, it hands ``CONFIG`` over a second time.
+It does so also when the core has left a short reset while the cut
+request still reached it, and has already taken the value from that
+request, so the core then takes the same value twice. The following
+table gives what the ports show until that second handover is done.
+
+==========================================  ==================================
+Case                                        Behaviour
+==========================================  ==================================
+``STATUS`` bit 2                            1 until the cut handover has
+                                            ended, then 0 for at least one
+                                            cycle and until the APB side sees
+                                            the core out of reset, then 1 from
+                                            the cycle after the second
+                                            handover starts until the APB side
+                                            has seen its acknowledge fall
+``CONFIG`` write decoded while the APB      completes at once, and the second
+side still sees the core in reset           handover carries its value
+``CONFIG`` write decoded while the second   ``apb_pready`` stays low until the
+handover runs                               APB side has seen that handover's
+                                            acknowledge fall, then the write
+                                            makes its own handover, so it
+                                            takes the wait states of a lone
+                                            write and those left of the second
+                                            handover
+``CONFIG`` write decoded in the cycle in    the write makes the handover with
+which the second handover would start       its own value, in place of the
+                                            second one
+==========================================  ==================================
+
 Status and counters return to the ``pclk`` domain by the same kind of
 handshake, as a snapshot taken in the core. A read returns the last
 snapshot, which is at most about 10 ``pclk`` cycles old.
@@ -285,7 +318,12 @@ two engines on one boundary memory in one        fixed priority, engine 0 first;
 cycle                                            other waits, the schedule allows it
 APB write to ``CONFIG`` while a handover is      the write waits with ``apb_pready``
 running                                          low until the running one is
-                                                 acknowledged, then starts its own
+                                                 acknowledged and its acknowledge
+                                                 has fallen, then starts its own
+core reset while a handover's request is up      the handover ends when the APB
+                                                 side sees the reset and is made
+                                                 again once it sees the core out of
+                                                 reset (4.3)
 core reset in mid-transfer                       outputs fall at the first edge; the
                                                  transfer in progress is lost
 APB reset in mid-transfer                        the transfer is abandoned,
