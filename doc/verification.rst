@@ -256,7 +256,11 @@ apb_config     reset values, unmapped reads and writes,       read values, ``apb
 core_reset     core reset at a random phase in mid-pass and   outputs low by the third edge, APB          S 2.2, I 4.3,
                again in mid-reply, a sample word and a        registers kept, counters 0 after the        I 5
                ``CONFIG`` write in the first cycle after      release, tags restart at 0, the written
-               each release                                   limit reaches the next frame
+               each release, then, drained, a core reset      limit reaches the next frame, ``STATUS``
+               that cuts a ``CONFIG`` write's handover        bit 2 high in the first read after the
+               short and ends while its request still         cut write, the next ``CONFIG`` write
+               reaches the core, a ``STATUS`` read and a      exactly 4 wait states longer than a lone
+               ``CONFIG`` write, limit 2                      one, each failing with ``$error``
 apb_reset      start with ``presetn`` held 300 cycles         ``smp_ready`` and ``dec_link_up`` low       S 2.2, I 4.3,
                after the core release, then APB resets at     while the core has no configuration,        I 5
                a random phase in mid-frame, a transfer        ``apb_pready`` and ``irq`` low by the
@@ -286,6 +290,18 @@ shift          ``test_mode`` and ``scan_en`` high with both   no handshake outpu
                reset asserted again, then func and a reset    frames decode after the return to
                                                               ``func``
 =============  =============================================  ==========================================  ===========
+
+The cut handover of the core_reset run is timed from the ``pclk``
+falling edge ahead of the write's setup phase. The core reset falls 2
+to 2.7 ns after that edge and is released 28 to 28.7 ns after it. The
+APB side therefore takes the write while it still sees the core alive
+and sees the reset while the request is up, and the core leaves reset
+about 6 ns after the request rose, so it takes the value from the cut
+request. The read after the cut write is decoded in the cycle after
+the second handover starts. The write after that read is decoded in
+the cycle in which the second handover sees its acknowledge, and it is
+held 4 ``pclk`` cycles beyond a lone write, until that acknowledge has
+fallen and crossed back (I 4.3).
 
 3 Results
 =========
@@ -320,6 +336,8 @@ core outputs low after core reset asserts       3 ``core_clk`` edges
 ``CONFIG`` write in traffic                     4 wait states
 ``CONFIG`` write first after a core reset       0 wait states
 ``CONFIG`` write first after APB reset          15 wait states
+``CONFIG`` write cut short by a core reset      2 wait states
+``CONFIG`` write behind a repeated handover     8 wait states
 ID read first after APB reset                   8 wait states
 longest pass interval, slow decoder             2,232 cycles
 ==============================================  ====================
@@ -328,25 +346,25 @@ longest pass interval, slow decoder             2,232 cycles
 --------
 
 The results of the twelve runs in Verilator are given in the following
-table. They took 12.7 s together as the sign-off ran them, on a machine
-shared with other jobs, against the 40 s allowed. Seeds 2 and 3 gave
-the same results.
+table, with each run's processor time in the sign-off's bench check of
+the bench that includes the cut handover. They took 9.7 s together, on
+a machine shared with other jobs, against the 40 s allowed. Seeds 2 and 3 gave the same results.
 
 =============  ======  ======  ========  =======  ======
 Run            Result  Frames  Passes    Beats    Time
 =============  ======  ======  ========  =======  ======
-workload       pass    10      99        50,688   2.2 s
-early_stop     pass    12      37        18,991   1.1 s
+workload       pass    10      99        50,688   1.9 s
+early_stop     pass    12      37        18,991   0.9 s
 backpressure   pass    8       20        10,240   0.8 s
-min_credit     pass    5       7         3,584    0.4 s
-cut_frame      pass    8       21        10,752   1.3 s
-apb_config     pass    11      43        22,016   2.3 s
-core_reset     pass    7       20        10,392   0.7 s
+min_credit     pass    5       7         3,584    0.3 s
+cut_frame      pass    8       21        10,752   0.6 s
+apb_config     pass    11      43        22,016   1.6 s
+core_reset     pass    9       23        11,928   0.7 s
 apb_reset      pass    8       38        19,456   0.9 s
-link_reset     pass    11      36        19,032   1.3 s
-slow_decoder   pass    6       15        7,680    0.8 s
-slot_reuse     pass    6       11        5,632    0.5 s
-shift          pass    4       6         3,072    0.4 s
+link_reset     pass    11      36        19,032   1.2 s
+slow_decoder   pass    6       15        7,680    0.4 s
+slot_reuse     pass    6       11        5,632    0.2 s
+shift          pass    4       6         3,072    0.2 s
 =============  ======  ======  ========  =======  ======
 
 3.3 Findings
@@ -359,6 +377,9 @@ and ``smp_valid`` low, ``smp_ready`` falls in every other cycle until
 the last word is taken (I 2). A ``CONFIG`` write issued in the first
 ``pclk`` cycle after a core reset completes without a wait state, and
 the core takes the value when it asks for its configuration (I 4.3).
+The handover that the APB side makes again after a core reset cut one
+short, also when the core took the value from the cut request, is now
+specified as well (I 4.3) and checked in the core_reset run.
 
 3.4 Coverage
 ------------
@@ -369,13 +390,16 @@ following table.
 =========  ========  ===========  =======
 Measure    Covered   Share        Bar
 =========  ========  ===========  =======
-lines      1,536     99.4%        90%
-branches   604       98.5%        90%
+lines      1,555     99.5%        90%
+branches   609       98.7%        90%
 =========  ========  ===========  =======
 
 With the clock gating of release 1.1 the RTL has 1,563 lines and 617
 branch arms, of which whole sign-off s5 reached 1,553 (99.4%) and 608
-(98.5%). Before the gating, of the 1,546 lines, 10 were not reached. Of the 613 branch arms, the 9
+(98.5%). The table gives the sign-off's coverage check after the cut
+handover was added to the core_reset run, which reaches the APB side's
+arm for a core reset that cuts a handover short. It leaves 8 lines and
+8 branch arms unreached. Before the gating, of the 1,546 lines, 10 were not reached. Of the 613 branch arms, the 9
 not reached are three saturation arms in the re-estimator, two waits
 of the re-estimator for the boundary memory, one default case arm, the
 APB side's arm for a core reset that cuts a handover short, the
@@ -428,11 +452,11 @@ No.   Mutant                                     Behaviour at the ports         
                                                  of its request cycles, and then reads an
                                                  estimate word at the lowest priority that
                                                  nothing uses until the next update
-99    the APB side no longer notes that a core   only a second handover of the same value,    open
-      reset cut a handover short                 in one corner (see below), which shows in
-                                                 ``STATUS`` bit 2 and in the wait states of
-                                                 a ``CONFIG`` write issued meanwhile, and
-                                                 the documents fix neither
+99    the APB side no longer notes that a core   no second handover after a short core        caught by
+      reset cut a handover short                 reset that cuts one short, so ``STATUS``     ``core_reset``
+                                                 bit 2 reads 0 and a ``CONFIG`` write issued
+                                                 meanwhile takes 4 wait states instead of 8
+                                                 (I 4.3)
 100   the enable of bit 2 of window 23's timing  none found, because window 23's own result   open
       result stuck on                            is written after engine 0's last result of
                                                  the pass and read by the update long before
@@ -490,12 +514,30 @@ memories, which the checker compares at their pins. No proof of them
 was run. Their reasons come from reading the RTL and from the cycles
 of the runs, so they stay open.
 
-Mutant 99 does change the block's behaviour, though only in a way that
-the documents leave open. It matters only when the core leaves a short
-reset while the request of the cut handover still reaches it. The core
-then takes the configuration from that request and does not ask for
-it. The RTL hands the same value over a second time and the mutant
-does not.
+The survivors 11, 92, 93, 98, 100 and 106 change only memory pins or
+redundant state that no port shows. Neither the design nor the draw
+has been changed to remove them.
+
+Mutant 99 matters only when the core leaves a short reset while the
+request of the cut handover still reaches it. The core then takes the
+configuration from that request and does not ask for it. The RTL hands
+the same value over a second time and the mutant does not. The
+interface now settles that corner (I 4.3), and the core_reset run
+drives it as section 2 describes. On the RTL the first read after the
+cut write returned ``STATUS`` bit 2 high, and the next ``CONFIG``
+write took 8 wait states against 4 for a lone write. On a copy of the
+RTL with mutant 99 applied, the run stopped at the read with the
+following line, and the sign-off's own run of the mutant stopped with
+the same line.
+
+::
+
+  [18408000] %Error: cpmd_tb.sv:1814: Assertion failed in cpmd_tb.cut_handover: STATUS bit 2 after a handover cut by a core reset: expected 1 (repeated handover busy), seen 0
+
+With the error limit raised so that the run went on, the write check
+failed as well, with ``CONFIG write behind a repeated handover:
+expected 8 wait states (4 of a lone write and 4 of the repeat), seen
+4``.
 
 Mutant 100 is reported as bit 50 of the window array, which is
 flattened with window 0 at the top, so it is bit 2 of window 23. The
@@ -514,12 +556,18 @@ relation found between the registers.
 
 The results with the checks in place are given in the following table.
 
-=======  ======  ==================  ===========  ===
-Draw     Before  Section 2 checks    Frame order  Bar
-=======  ======  ==================  ===========  ===
-all      25      28                  28            26
-control  14      14                  14            14
-=======  ======  ==================  ===========  ===
+=======  ======  ==================  ===========  =============  ===
+Draw     Before  Section 2 checks    Frame order  Cut handover   Bar
+=======  ======  ==================  ===========  =============  ===
+all      25      28                  28           28             26
+control  14      14                  14           15             14
+=======  ======  ==================  ===========  =============  ===
+
+The cut handover column comes from the sign-off's bench, coverage and
+mutant checks run together on the bench with the cut handover, where
+mutant 99 was caught by ``test=core_reset`` with the line given above.
+The survivors of that draw are 11 and 16 of all modules and 92, 93,
+98, 100 and 106 of the control logic.
 
 4 Clock gate checks
 ===================
