@@ -132,3 +132,39 @@ R17   One sign-off run takes one power            medium    A second configurati
       ``slow_decoder``, so the partial-load                 ``--only power`` on 1.0's layout and
       target had no figure behind it.                       1.1's.
 ====  ==========================================  ========  ======================================  ============================
+
+5 Review of fixed pins, spare cells and test closure
+====================================================
+
+The plan of release 1.2 (fixed pins, spare cells and test closure) had
+a review of its own, in the same way as the earlier ones. It found no
+fault in the pin plan. Its cases are listed in the following table.
+
+====  ==========================================  ========  ======================================  ============================
+No.   Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R18   A checker bound inside the block to catch   high      Checks that the ports show go into the  sign-off checks ``design``
+      a mutant breaks the sign-off's design                 existing twelve runs. Checks of inner   and ``mutants`` of the
+      check, a thirteenth run exceeds the                   schedules stay in the project's gate    release sign-off; the cut
+      bench's twelve, and an extra bench does               checks and catch no mutant.             handover of ``core_reset``
+      not count at a release.
+R19   Six survivors cannot be caught with the     high      The interface settles the second        mutant 99 caught by
+      RTL frozen. Mutants 11, 92, 93 and 98                 handover after a cut one (I 4.3), and   ``core_reset`` in the
+      change memory pins alone, 100 and 106                 ``core_reset`` checks it at the ports.  sign-off's mutant check; the
+      change redundant state that no port                   The other six stay listed with their    verification plan's mutant
+      shows. Only 99 changes what the ports                 reasons, the design and the draw        table (3.5)
+      see, in a corner the interface left                   unchanged.
+      open.
+R20   The ECO repairs hold to 5 ps on the         medium    The registers behind the ``dec_*``      sign-off check ``slack`` at
+      flow's extraction, which reads about 2 ps             inputs are repaired to 8 ps in the      FF and SS; ``eco/eco.txt``
+      high, so with the placement moved by the              ECO, and the same run reports the       of each layout; the budget
+      spares ``dec_rx_data`` could end near                 setup of ``dec_tx_credit``. The bar is  tables of the
+      3 ps at sign-off.                                     the sign-off's own, with the budget     implementation document
+                                                            written.                                (8.5)
+R21   Spare flops break the project's scan        medium    Spares are placed after the scan swap   ``make check_final``,
+      checks. A plain spare flop fails the                  and held fixed, ``spare_*`` is kept     ``make scan_check`` and
+                                                            out of the chains and the plain-flop    ``make scan_capture`` on the
+      spare swapped to a scan flop would join               rule by name, and the specification     1.2 layout
+      a chain with its clock tied, and the scan             says that spare flops are not scanned.
+      stitch releases locked flops.
+====  ==========================================  ========  ======================================  ============================

@@ -589,7 +589,8 @@ routability                cells swell until routes fill 80% of tracks
 memory halo                2 um, rows cut 2 um from each memory
 routing layers             M2 to M7, clocks M4 to M7
 clock tree                 8.1
-hold margin                15 ps, 5 ps in the ECO
+hold margin                15 ps, 5 ps in the ECO and 8 ps there behind
+                           the ``dec_*`` inputs (10)
 fill                       ``FILLER`` and ``FILLERxp5`` of each Vt, no
                            decap
 threads                    8 in every step
@@ -694,16 +695,24 @@ tree after the clock tree stage and after the ECO, one corner a
 session, and writes the figures of the following table to
 ``build/cpmd/tree/``. It stops when a section finds nothing to measure.
 
-==============================  ==============  ==============  ========
-Figure                          release 1.0     release 1.1     Limit
-                                (r15)           (s5)
-==============================  ==============  ==============  ========
-mean arrival at SS              356.4 ps        342.0 ps        356 ps
-mean arrival at FF              211.7 ps        204.4 ps        212 ps
-``dec_*`` register spread, SS   3.1 ps          5.2 ps          7.5 ps
-``dec_*`` register spread, FF   2.9 ps          4.1 ps          7.5 ps
-worst gating setup slack, SS    141.2 ps        40.0 ps         0
-==============================  ==============  ==============  ========
+==============================  ==============  ==============  ==============  ========
+Figure                          release 1.0     release 1.1     release 1.2     Limit
+                                (r15)           (s5)            (s6)
+==============================  ==============  ==============  ==============  ========
+mean arrival at SS              356.4 ps        342.0 ps        358.8 ps        356 ps
+mean arrival at FF              211.7 ps        204.4 ps        210.6 ps        212 ps
+``dec_*`` register spread, SS   3.1 ps          5.2 ps          5.0 ps          7.5 ps
+``dec_*`` register spread, FF   2.9 ps          4.1 ps          4.2 ps          7.5 ps
+worst gating setup slack, SS    141.2 ps        40.0 ps         45.3 ps         0
+==============================  ==============  ==============  ==============  ========
+
+The mean arrival of release 1.2 at SS misses its limit by 2.8 ps. The
+tree builder took the same settings as in release 1.1, but the
+placement under it moved with the spare groups, and its trunk now has
+one buffer (``clkbuf_leaf_2_core_clk``) that drives 48 fF at a slew of
+64 ps at SS. After the clock tree stage the mean was 377.1 ps, against
+359.3 ps in release 1.1. The miss is open. It costs the setup slack of
+the ``dec_rx_data`` inputs, whose budget is given below.
 
 All 100 ``dec_*`` port registers stand on ungated branches.
 
@@ -733,6 +742,50 @@ The figures are those of the final database of run s5, as its
 ``make signoff`` wrote them. The budget is kept by two rules of the
 tree: the mean arrival stays at or below release 1.0's, and the flow's
 hold margin stays at 15 ps.
+
+The least hold slack of release 1.1 was that of ``dec_rx_data[21]``
+into its port register, +5.4 ps at FF in the sign-off of run s5. The
+flow's own extraction read +7.3 ps on the same path, so the ECO, which
+repaired hold only below 5 ps, left it alone. From release 1.2 on, the
+ECO repairs the registers behind the ``dec_*`` inputs to 8 ps (10).
+The budget of the worst ``dec_*`` hold path before and after is given
+in the following table, as the tree report writes it to
+``final_fast_hold.txt`` (flow extraction, FF). The release 1.1 column
+comes from run b1, a rebuild of release 1.1 whose figures equal those
+of s5.
+
+=================================  ==========================  ==========================
+Part of the path                   1.1, ``dec_rx_data[21]``    1.2, ``dec_rx_data[29]``
+=================================  ==========================  ==========================
+reference register arrival         190.6                       196.3
+external delay                     0.0                         0.0
+port                               0.8                         0.7
+hold and input buffers             52.6 (four)                 56.5 (four)
+capture register arrival           220.7                       224.7
+uncertainty                        8.0                         8.0
+library hold                       8.0                         8.4
+slack, flow extraction             +7.3                        +12.3
+slack, sign-off                    +5.4 (s5)                   +11.2 (s6)
+=================================  ==========================  ==========================
+
+The hold buffers of an input also cost its setup. With the later
+mean arrival of release 1.2 (above), the least setup slack of the
+block is now that of ``dec_rx_data[35]``, whose budget at SS, as the
+sign-off reports it, is given in the following table. ``dec_tx_credit``
+keeps +11.9 ps at SS on the flow's extraction.
+
+=================================  =================
+Part of the path                   setup at SS (ps)
+=================================  =================
+reference register arrival         388.3
+external delay                     482.0
+port                               3.1
+five hold buffers                  157.2
+capture register arrival           327.8
+uncertainty                        22.0
+library setup                      15.3
+slack                              +1.0
+=================================  =================
 
 9 Routing
 =========
@@ -833,6 +886,22 @@ resized or moved lose their wires, and the global and detailed route
 lay them anew. Fill and the supply connections follow. The stage runs,
 and writes its outputs, also when there is nothing to repair, and it
 records the slack before and after in ``eco/eco.txt``.
+
+The flow's extraction reads hold about 2 ps higher than the sign-off
+(+7.3 against +5.4 ps on release 1.1's worst path), so the registers
+behind the 47 ``dec_*`` inputs are repaired to 8 ps. For the repair
+alone their clock pins carry a hold uncertainty of 11 ps, the 8 ps of
+the constraints (read from ``cpmd_common.sdc``) and the 3 ps between
+the two margins. The uncertainty is set back before any output is
+written, so the written constraints and the reported slack are those
+of the constraints. ``eco.txt`` also gives the worst ``dec_*`` hold
+slack and the setup slack of ``dec_tx_credit`` before and after the
+repair. On release 1.1's routed database (run e1) the repair raised
+the ``dec_*`` hold from +7.3 to +10.6 ps on the flow's extraction and
+from +5.4 to +8.9 ps in the sign-off, with ``dec_tx_credit`` setup at
++7.7 ps before and after. On the layout of release 1.2 every ``dec_*``
+input already met 8 ps (+10.8 ps) after routing, so the stage had
+nothing to repair.
 
 The database and the DEF are written before the extraction, which
 drops the router's patches. The outputs are placed where the sign-off
