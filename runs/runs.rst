@@ -131,4 +131,31 @@ w6     6615745  power of s5's        n/a       n/a       n/a       n/a       n/a
                 database on                                                                     release 1.1 layout
                 slow_decoder:
                 109.9 mW
+b1     902ab0f  rebuild of release   +7.7      0.00      +7.3      0 / 0     0      not read    fixed pins, spare cells
+                1.1 to GDS from a                                                               and test closure
+                clean clone, the
+                source of the pin
+                plan
+e1     66fe7f1  ECO with the dec_*   +7.7      0.00      +10.6     0 / 0     0      not read    fixed pins, spare cells
+                hold margin on b1;                                                              and test closure
+                sign-off slack
+                +4.7 / +8.9 ps
+sp1    2011b70  spare groups on the  +3.7      0.00      +10.8     0 / 0     0      not read    fixed pins, spare cells
+                netlist of b1, GDS                                                              and test closure
+                after the ECO
+int1   620c7ad  pins, spares and     +3.7      0.00      +10.8     0 / 0     0      not read    fixed pins, spare cells
+                ECO margin together;                                                            and test closure
+                sign-off slack
+                +1.0 / +11.2 ps
+s6     a9d3bda  whole sign-off of    +1.0      0.00      +11.2     0 / 0     0      23,787      fixed pins, spare cells
+                the release 1.2                                                                 and test closure
+                layout from a clean
+                clone: PASS
+w7     a9d3bda  power of s6's        n/a       n/a       n/a       n/a       n/a    23,787      fixed pins, spare cells
+                database on                                                                     and test closure
+                slow_decoder:
+                110.7 mW
+c12    a9d3bda  CI on a clean clone  +3.7      0.00      +10.9     0 / 0     0      not read    fixed pins, spare cells
+                beside s6: pass in                                                              and test closure
+                2,048 s
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
