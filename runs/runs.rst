@@ -144,7 +144,7 @@ sp1    2011b70  spare groups on the  +3.7      0.00      +10.8     0 / 0     0  
                 netlist of b1, GDS                                                              and test closure
                 after the ECO
 int1   620c7ad  pins, spares and     +3.7      0.00      +10.8     0 / 0     0      not read    fixed pins, spare cells
-                ECO margin together;                                                            and test closure
+                ECO margin at once,                                                           and test closure
                 sign-off slack
                 +1.0 / +11.2 ps
 s6     a9d3bda  whole sign-off of    +1.0      0.00      +11.2     0 / 0     0      23,787      fixed pins, spare cells
