@@ -33,6 +33,11 @@ ECO_FILES       := flow/eco.tcl constraints/cpmd_common.sdc
 # the hold uncertainty of the constraints that it adds to
 ECO_PORT_HOLD_PORTS  := dec_peer_up dec_tx_credit dec_rx_valid dec_rx_data[*] dec_rx_slot dec_stop_valid dec_stop_slot
 ECO_PORT_HOLD_MARGIN := 8
+
+# Setup margin of the ECO's repair, over the +4 ps that the release asks
+# for at sign-off, since the flow's extraction reads setup about 1 ps
+# better than the sign-off's
+ECO_SETUP_MARGIN := 5
 HOLD_UNCERTAINTY     := $(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {print $$3}' constraints/cpmd_common.sdc)
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
@@ -57,7 +62,7 @@ PLACE_KEY     := $(call content_key,place,$(PLACE_FILES))
 CTS_KEY       := $(call content_key,cts,$(CTS_FILES))
 ROUTE_KEY     := $(call content_key,route,$(ROUTE_FILES))
 FINISH_KEY    := $(call content_key,finish,$(FINISH_FILES))
-ECO_KEY       := $(call content_key,eco,$(ECO_FILES),$(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN))
+ECO_KEY       := $(call content_key,eco,$(ECO_FILES),$(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 # --------------------------------------------------------------------
 # Synthesis
@@ -148,7 +153,7 @@ $(ECO)/cpmd.odb: $(ECO_KEY) $(RESULTS)/6_final.odb
 	ECO_DIR=$(abspath $(ECO)) ECO_DB=$(abspath $(RESULTS))/6_final.odb \
 	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_SDC=$(abspath $(RESULTS))/1_2_yosys.sdc \
 	  ECO_SLOW_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" DONT_USE="$(FLOW_DONT_USE)" \
-	  ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 	  ECO_PORT_HOLD_PORTS="$(ECO_PORT_HOLD_PORTS)" ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
 	  FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
 	  $(call run_layout_tcl,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }

@@ -614,12 +614,22 @@ wires are estimated as M5.
 ======================  ==============================================
 Setting                 Value
 ======================  ==============================================
-buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12`` in LVT, root
-                        ``BUFx12``
+buffers                 ``BUFx4``, ``BUFx8``, ``BUFx12``, ``BUFx16f``,
+                        ``BUFx24`` in LVT, root ``BUFx24``
 skew bound              25 ps
 slew aim at registers   60 ps at SS
+longest stage           100 um between two cells of the tree
 clock wire estimate     M5
 ======================  ==============================================
+
+The trunk runs from the ``core_clk`` pin in the south to the middle of
+the die and out to the gates, over stages of up to 280 um of net span.
+On M5 (19.3 ohm/um, 0.172 fF/um) a wire's own delay grows with the
+square of its length and equals a trunk buffer's delay at about 80 um
+at FF and 110 um at SS, so such stages are wire-bound. The stronger
+trunk cells and the 100 um stage length were set in release 1.2.1,
+after release 1.2's tree had missed its mean arrival at SS
+(``runs/t1_tree.rst``).
 
 Without a skew bound the tree builder spends skew on data paths, and
 the registers on port paths then leave the 5% (37 ps) of the mean
@@ -706,13 +716,14 @@ mean arrival at FF              211.7 ps        204.4 ps        210.6 ps        
 worst gating setup slack, SS    141.2 ps        40.0 ps         45.3 ps         0
 ==============================  ==============  ==============  ==============  ========
 
-The mean arrival of release 1.2 at SS misses its limit by 2.8 ps. The
-tree builder took the same settings as in release 1.1, but the
-placement under it moved with the spare groups, and its trunk now has
-one buffer (``clkbuf_leaf_2_core_clk``) that drives 48 fF at a slew of
-64 ps at SS. After the clock tree stage the mean was 377.1 ps, against
-359.3 ps in release 1.1. The miss is open. It costs the setup slack of
-the ``dec_rx_data`` inputs, whose budget is given below.
+The mean arrival of release 1.2 at SS missed its limit by 2.8 ps. The
+tree builder took the same settings as in release 1.1 on a placement
+that the spare groups had moved a little, and built a trunk with one
+more stage of ``BUFx12`` cells on long wires (``clkbuf_leaf_2_core_clk``
+drove 48 fF over 276 um of net span at a slew of 64 ps at SS). Release
+1.2.1 gives the trunk stronger cells and a stage length of 100 um
+(8.1), which brought both means back within their limits
+(``runs/t1_tree.rst``).
 
 All 100 ``dec_*`` port registers stand on ungated branches.
 
@@ -878,7 +889,7 @@ analysis, so a hook before it sets them to the extraction rules'
 
 The ECO stage reads ``6_final.odb`` and the flow's extraction, for the
 slow and the fast corner, with the flow constraints (2.5). Where setup
-misses 0 ps or hold misses 5 ps it removes the fillers, repairs setup,
+misses 5 ps or hold misses 5 ps it removes the fillers, repairs setup,
 then hold, and puts a ``BUFx2`` in front of each end that still
 misses hold, for up to four rounds. Only new and resized cells move in
 the legalization that follows. The nets of every cell that was added,
@@ -902,6 +913,11 @@ from +5.4 to +8.9 ps in the sign-off, with ``dec_tx_credit`` setup at
 +7.7 ps before and after. On the layout of release 1.2 every ``dec_*``
 input already met 8 ps (+10.8 ps) after routing, so the stage had
 nothing to repair.
+
+The setup margin is 5 ps from release 1.2.1 on, 1 ps over the +4 ps
+that the release asks for at sign-off. On release 1.2.1's layout the
+repair took the least setup slack from +0.9 to +5.5 ps on the flow's
+extraction, with hold at +8.5 ps after it (run t3e).
 
 The database and the DEF are written before the extraction, which
 drops the router's patches. The outputs are placed where the sign-off

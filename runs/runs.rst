@@ -144,7 +144,7 @@ sp1    2011b70  spare groups on the  +3.7      0.00      +10.8     0 / 0     0  
                 netlist of b1, GDS                                                              and test closure
                 after the ECO
 int1   620c7ad  pins, spares and     +3.7      0.00      +10.8     0 / 0     0      not read    fixed pins, spare cells
-                ECO margin at once,                                                           and test closure
+                ECO margin at once,                                                             and test closure
                 sign-off slack
                 +1.0 / +11.2 ps
 s6     a9d3bda  whole sign-off of    +1.0      0.00      +11.2     0 / 0     0      23,787      fixed pins, spare cells
@@ -158,4 +158,24 @@ w7     a9d3bda  power of s6's        n/a       n/a       n/a       n/a       n/a
 c12    a9d3bda  CI on a clean clone  +3.7      0.00      +10.9     0 / 0     0      not read    fixed pins, spare cells
                 beside s6: pass in                                                              and test closure
                 2,048 s
+d1     dba4ac3  tree stage again on  n/a       n/a       n/a       n/a       n/a    n/a         clock tree of release
+                s6's placement: the                                                             1.2.1
+                same tree
+d2     dba4ac3  d1 without the       n/a       n/a       n/a       n/a       n/a    n/a         clock tree of release
+                spare cells: later,                                                             1.2.1
+                384.5 to 405.8 ps
+d3     dba4ac3  tree stage again on  n/a       n/a       n/a       n/a       n/a    n/a         clock tree of release
+                b1's placement: the                                                             1.2.1
+                same tree
+t1     dba4ac3  attempt 1, 64-sink   +1.8      0.00      +8.0      1 / 0     0      not read    clock tree of release
+                leaves: mean                                                                    1.2.1
+                364.8 / 214.8 ps
+t2     dba4ac3  attempt 2, BUFx24    -11.9     -0.10     +3.2      0 / 0     0      not read    clock tree of release
+                trunk: mean                                                                     1.2.1
+                341.3 / 213.5 ps
+t3     dba4ac3  attempt 3, 100 um    +0.4      0.00      +8.5      0 / 0     0      not read    clock tree of release
+                stages: mean                                                                    1.2.1
+                343.3 / 211.8 ps
+t3e    dba4ac3  t3 with the ECO's    +5.5      0.00      +8.5      0 / 0     0      not read    clock tree of release
+                5 ps setup margin                                                               1.2.1
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
