@@ -1,16 +1,16 @@
 name,figure,value
 cpmd,bench_codeword_cycles,7296
 cpmd,bench_pass_cycles,608
-cpmd,cell_area_um2,23787
+cpmd,cell_area_um2,23826.8
 cpmd,core_area_um2,70074.1
 cpmd,die_area_um2,71299.3
 cpmd,excepted_endpoints,2172
 cpmd,exceptions,8
-cpmd,hold_slack_ns,0.011154
+cpmd,hold_slack_ns,0.007124
 cpmd,max_delays_ns,10.741
 cpmd,period_ns,0.741
-cpmd,power_mw,190.542
-cpmd,setup_slack_ns,0.000959
+cpmd,power_mw,190.594
+cpmd,setup_slack_ns,0.006146
 cpmd,synth_cells,142374
 cpmd,timed_endpoints,116616
-cpmd,wire_length_um,1.2003e+06
+cpmd,wire_length_um,1.1988e+06
