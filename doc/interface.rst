@@ -226,7 +226,8 @@ Offset   Name                 Access  Reset         Fields
                                                     value outside is clamped by the
                                                     core
 0x008    ``STATUS``           RO      0             0 core has its configuration,
-                                                    1 link up, 2 handover busy
+                                                    1 link up, 2 handover busy,
+                                                    3 core in reset (4.3)
 0x00C    ``IRQ_STATUS``       W1C     0             0 DONE, 1 CUT, 2 STOP_DROP,
                                                     3 BEAT_DROP, 4 ABORT
 0x010    ``IRQ_ENABLE``       RW      0             same bits as ``IRQ_STATUS``
@@ -253,11 +254,48 @@ core asks for it after a core reset. ``apb_pready`` of a ``CONFIG``
 write rises once the acknowledge has returned. A ``CONFIG`` write while
 the core is in reset completes at once, and the core takes the value
 when it asks for the configuration after its reset. The APB side learns
-that the core is in reset through a synchronized status bit, which lags
-the core reset by about two ``pclk`` cycles. Each decoding slot
-latches the limit at its frame's first pass, so a change never moves a
-frame that is already running. A limit lowered below a running frame's
-count has no effect on that frame.
+that the core is in reset through a synchronized status bit, which
+``STATUS`` bit 3 shows, so firmware can tell before a ``CONFIG`` write
+whether the core will take it at once. Each decoding slot latches the
+limit at its frame's first pass, so a change never moves a frame that
+is already running. A limit lowered below a running frame's count has
+no effect on that frame.
+
+``STATUS`` bit 3 (core in reset) is 1 while the APB side sees the core
+in reset and 0 otherwise. It was added in release 1.3, and earlier
+releases read 0 in that bit. The bit follows ``core_rst_n`` through the
+core reset synchronizer (three ``core_clk`` edges), a core-alive flop
+that the synchronized reset clears and that is set in the first
+``core_clk`` cycle after it, two ``pclk`` synchronizer stages and
+``apb_prdata``, which takes the read data at the edge that decodes a
+read. The timing is counted in ``pclk`` rising edges. Edge A is the
+first edge at which ``core_rst_n`` is low, and edge R the first edge at
+which it is high again. A read is taken at the edge that raises its
+``apb_pready``. The value of bit 3 in a read taken at edge E is given
+in the following table.
+
+=========================  ===========
+Read taken at              Bit 3
+=========================  ===========
+E <= A + 1                 0
+E = A + 2                  0 or 1
+A + 3 <= E <= R + 1        1
+E = R + 2                  0 or 1
+E >= R + 3                 0
+=========================  ===========
+
+The core side takes 3 to 5 ``core_clk`` periods from the port to the
+core-alive flop, the fifth where its first synchronizer stage resolves
+late, so the table holds for every ``pclk`` period of at least five
+``core_clk`` periods. The ``func`` clocks (10 ns and 741 ps) give 13.5.
+For a shorter ``pclk`` period Tp with a ``core_clk`` period Tc, a read
+shows the old value up to edge A + 1 + floor(3 Tc / Tp) and the new one
+from edge A + 3 + floor(5 Tc / Tp), and the same holds from R.
+
+The first row holds once the previous reset has passed its own edge
+R + 3. A core reset that is seen high again by edge A + 1 (R <= A + 1)
+leaves no read that must show 1, and may not show at all. The table
+applies in functional use, with ``test_mode`` low.
 
 A core reset can cut a handover short while its request is up. The
 APB side ends that handover when it sees the core in reset, and a

@@ -121,12 +121,17 @@ core reset asserted             ``smp_ready``, ``dec_tx_valid``,
                                 the sample slots and decoding slots are
                                 discarded. The APB side keeps its
                                 registers, and its status view stops
-                                changing.
+                                changing, except ``STATUS`` bit 3, which
+                                from release 1.3 on reads 1 while the APB
+                                side sees the core in reset, as timed in
+                                the interface document (4.3).
 core reset released             The core requests the whole configuration
                                 from the APB side and keeps ``smp_ready``
                                 and ``dec_link_up`` low until it has it.
                                 Credits restart as for a link that comes
-                                up (3.3).
+                                up (3.3). ``STATUS`` bit 3 returns to 0
+                                once the APB side sees the core out of
+                                reset.
 APB reset asserted              ``apb_pready`` and ``irq`` fall at the
                                 third ``pclk`` edge after the port falls,
                                 and no transfer is

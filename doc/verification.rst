@@ -973,10 +973,95 @@ The following points are not covered or were decided by the bench.
   without ``apb_pslverr`` and changes nothing. The decoder announces its
   entries 4 cycles after it sees the link up, because the documents give
   no latency from ``dec_peer_up`` to the detector's view of the link.
-  The lag of "about two ``pclk`` cycles" in I 4.3 is taken as at most
-  three. Only bits 3:0 of ``CONFIG`` and 4:0 of ``IRQ_ENABLE`` are
+  The lag of the APB side's view of a core reset is taken as at most
+  three ``pclk`` cycles, which the window of ``STATUS`` bit 3 in I 4.3
+  bounds. Only bits 3:0 of ``CONFIG`` and 4:0 of ``IRQ_ENABLE`` are
   written. The documents give no time from a frame's stop report to its
   sample slot showing free on ``smp_ready``, nor from a reset release
   in test mode to the core having its configuration. The bench allows
   the bounds given in 1.4 and in the shift run, and the design takes 5
   and 8 cycles.
+
+7 Release 1.3: ``STATUS`` bit 3
+===============================
+
+The bench of release 1.3 is the committed bench with ``eco/tb.patch``,
+run on the RTL with ``eco/rtl.patch``. Make applies both to a copy under
+the build folder (``make status_copy``) and runs the two runs below on
+it (``make status_sim``). Every ``STATUS`` read of the patched bench
+checks bit 3 against the table of I 4.3. The bench counts ``pclk``
+rising edges, takes edges A and R as the first edges at which it sees
+``core_rst_n`` low and high, and takes a read at the edge that raised
+its ``apb_pready``. A read at edge A + 2 or R + 2 may show either value
+and is only noted in the log.
+
+7.1 Checks
+----------
+
+The reads are added to existing runs, so the bench keeps its twelve
+runs. They are listed in the following table.
+
+============  ==========================================  =====================================
+Run           Case                                        Reads of ``STATUS``
+============  ==========================================  =====================================
+core_reset    core reset in mid-pass and in mid-reply     the first transfer after 40 or 12
+                                                          ``core_clk`` cycles of reset, ahead
+                                                          of the ``CONFIG``, ``IRQ_ENABLE``
+                                                          and ID reads, so that the first
+                                                          falls near edge A + 2 or after
+                                                          A + 3
+core_reset    core reset of the drained block, three      four reads, one every third edge,
+              times, at a random phase                    from one or two edges after A and
+                                                          four from one or two edges after
+                                                          R, shifted by 0, 1 and 2 edges. With
+                                                          no shift the first read after the
+                                                          release is in its first ``pclk``
+                                                          cycle and must read 1
+core_reset    handover cut short by a core reset          the read after the cut write, whose
+                                                          bit 2 catches mutant 99
+apb_reset     APB reset alone, twice                      one read after the first transfer
+                                                          that follows each release, which
+                                                          must read 0
+============  ==========================================  =====================================
+
+The other runs read ``STATUS`` only out of core reset, where bit 3 must
+be 0. The unit bench of the control unit in the patched copy expects
+``0x0000000B`` from ``STATUS`` in core reset, in place of
+``0x00000003``.
+
+7.2 Results
+-----------
+
+The two runs of ``make status_sim`` in the four-state simulator, with
+seed 1, gave the results in the following table.
+
+============  ======  =====  =====  =======  =========================
+Run           Result  Time   Reads  Read 1   At edge A + 2 or R + 2
+============  ======  =====  =====  =======  =========================
+core_reset    pass    3 s    29     13       3, reading 1, 0 and 1
+apb_reset     pass    3 s    2      0        0
+============  ======  =====  =====  =======  =========================
+
+The three reads at an edge that allows either showed the new value.
+In the RTL the new value reaches a read at A + 2 when ``core_alive``
+has changed before edge A, which depends on the phase of
+``core_rst_n`` against ``pclk``, and at A + 3 otherwise.
+
+The check was seen to fail once with the patched bench on the
+unpatched RTL (``make status_sim STATUS_SIM_RTL=rtl``). The core_reset
+run failed with 11 errors, all of them on bit 3, the first of them the
+following line.
+
+.. code-block:: text
+
+   BENCH ERROR cycle 6475: STATUS bit 3 read 0 at pclk edge 480, expected 1: core reset seen at edge 476, release at edge 8
+
+The apb_reset run passed there, since the core is out of reset
+whenever it reads ``STATUS``. The unit bench of the control unit failed
+on the unpatched RTL with ``STATUS frozen in core reset, bit 3 set:
+read 00000003, expected 0000000b`` and passed on the patched one.
+
+Continuous integration builds the copy and runs both runs
+(``ci-status``), which took 10 s. A hunk that no longer applies without
+fuzz fails the copy, as was seen once with the ``STATUS`` line of
+``rtl/cpmd_apb_regs.sv`` changed in a working tree.
