@@ -110,5 +110,5 @@ $(addprefix status_sim_,$(STATUS_RUNS)): status_sim_%: $(STATUS_SRC)/design.json
 	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict status_sim_$*: $(STATUS_SIM_RTL), exit $$status after $$(( $$(date +%s) - start )) s" \
 	    | tee $(STATUS_SIM_DIR)/$*.txt; \
-	  grep -h "STATUS bit 3" $(STATUS_SIM_DIR)/$*.log | head -8 | sed 's/^/    /'; \
-	  test $$verdict = PASS || { grep -h -m 8 "BENCH ERROR\|BENCH FAIL\|Error\|error:" $(STATUS_SIM_DIR)/$*.log | sed 's/^/    /'; exit 1; }
+	  grep -h "STATUS bit 3 read [0-9]* times" $(STATUS_SIM_DIR)/$*.log | sed 's/^/    /'; \
+	  test $$verdict = PASS || { grep -h -m 8 "BENCH ERROR\|BENCH FAIL\|^ERROR\|Error\|error:" $(STATUS_SIM_DIR)/$*.log | sed 's/^/    /'; exit 1; }
