@@ -1057,7 +1057,10 @@ following line.
    BENCH ERROR cycle 6475: STATUS bit 3 read 0 at pclk edge 480, expected 1: core reset seen at edge 476, release at edge 8
 
 The apb_reset run passed there, since the core is out of reset
-whenever it reads ``STATUS``. The unit bench of the control unit failed
+whenever it reads ``STATUS``. Mutant 99, made by hand on a copy of the
+patched RTL (the ``need`` update of a cut handover removed), still
+failed the patched core_reset run on its bit 2 and wait-state checks.
+The sign-off's own mutant check has not been run on the patched copy. The unit bench of the control unit failed
 on the unpatched RTL with ``STATUS frozen in core reset, bit 3 set:
 read 00000003, expected 0000000b`` and passed on the patched one.
 
