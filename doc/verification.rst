@@ -1042,6 +1042,11 @@ core_reset    pass    3 s    29     13       3, reading 1, 0 and 1
 apb_reset     pass    3 s    2      0        0
 ============  ======  =====  =====  =======  =========================
 
+All twelve runs of the patched bench also passed on the patched copy in
+the same simulator (``STATUS_RUNS`` set to all of them), in 2 to 8 s
+each. The patched bench has not yet been run in the sign-off's own
+bench check.
+
 The three reads at an edge that allows either showed the new value.
 In the RTL the new value reaches a read at A + 2 when ``core_alive``
 has changed before edge A, which depends on the phase of
