@@ -1044,8 +1044,10 @@ apb_reset     pass    3 s    2      0        0
 
 All twelve runs of the patched bench also passed on the patched copy in
 the same simulator (``STATUS_RUNS`` set to all of them), in 2 to 8 s
-each. The patched bench has not yet been run in the sign-off's own
-bench check.
+each. Built by Verilator with ``--binary --timing``, as the sign-off
+builds its bench, the core_reset and apb_reset runs passed with the
+same reads, in 0.5 and 0.6 s. The patched bench has not yet been run
+in the sign-off's own bench check.
 
 The three reads at an edge that allows either showed the new value.
 In the RTL the new value reaches a read at A + 2 when ``core_alive``
