@@ -412,3 +412,5 @@ include scripts/scan_shift/scan_check.mk
 include tools/reset_sim.mk
 include tools/mutant_proofs.mk
 include tools/gating.mk
+
+include flow/metal_eco.mk

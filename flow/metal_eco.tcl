@@ -352,3 +352,57 @@ if {$step eq "outputs"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out_dir/cpmd.spef
 }
+
+# ====================================================================
+# Timing
+# ====================================================================
+
+# One corner a session in the functional mode, with the worst paths
+# through the spare cells that the ECO connects
+if {$step eq "timing"} {
+  set corner $::env(METAL_ECO_CORNER)
+  source $platform/liberty_suppressions.tcl
+  foreach lib $::env(METAL_ECO_LIBS) {
+    read_liberty $lib
+  }
+  read_def $out_dir/cpmd.def
+  set ::clock_tree_built 1
+  read_sdc $::env(METAL_ECO_SDC)
+  source $platform/setRC.tcl
+  read_spef $out_dir/cpmd.spef
+
+  set report [open $out_dir/timing_$corner.txt w]
+  foreach {name side command} {
+    setup_wns_ps max worst_slack_cmd
+    setup_tns_ps max total_negative_slack_cmd
+    hold_wns_ps  min worst_slack_cmd
+    hold_tns_ps  min total_negative_slack_cmd
+  } {
+    puts $report [format "%-18s %12.1f" $name [sta::time_sta_ui [sta::$command $side]]]
+  }
+  set read_pin [get_pins {u_control.u_apb_regs.apb_prdata\[3\]$*/D}]
+  foreach side {max min} {
+    foreach path [find_timing_paths -to $read_pin -path_delay $side] {
+      puts $report [format "%-18s %12.1f" read_data_3_$side [sta::time_sta_ui [$path slack]]]
+    }
+  }
+
+  set spare_outputs {}
+  if {[file exists $out_dir/connections.tsv]} {
+    foreach line [split [string trim [read [set list_file [open $out_dir/connections.tsv]]]] \n] {
+      lassign [split $line \t] action inst pin net
+      if {$action eq "join" && $pin eq "Y"} {
+        lappend spare_outputs [get_pins $inst/$pin]
+      }
+    }
+    close $list_file
+  }
+  close $report
+  report_checks -path_delay max -to $read_pin -digits 1 -fields {slew cap} > $out_dir/timing_${corner}_read_setup.txt
+  report_checks -path_delay min -to $read_pin -digits 1 -fields {slew cap} > $out_dir/timing_${corner}_read_hold.txt
+  file delete $out_dir/timing_${corner}_spare_setup.txt $out_dir/timing_${corner}_spare_hold.txt
+  foreach pin $spare_outputs {
+    report_checks -path_delay max -through $pin -digits 1 -fields {slew cap} >> $out_dir/timing_${corner}_spare_setup.txt
+    report_checks -path_delay min -through $pin -digits 1 -fields {slew cap} >> $out_dir/timing_${corner}_spare_hold.txt
+  }
+}

@@ -447,9 +447,26 @@ rule plain_flops [expr {![llength $plain_bad]}] "flops outside scan are the sync
 # --------------------------------------------------------------------
 
 # Every group holds the same cells, fixed, RVT, with each input on one
-# of the group's own tie nets and every other output open.
+# of the group's own tie nets and every other output open. After a
+# metal-only ECO, a spare pin that its connection list joins must be on
+# exactly the listed net instead.
 set groups [dict create]
 set spare_faults {}
+set spare_joins [dict create]
+if {[info exists ::env(CHECK_CONNECTIONS)] && $::env(CHECK_CONNECTIONS) ne ""} {
+  set list_file [open $::env(CHECK_CONNECTIONS)]
+  foreach line [split [string trim [read $list_file]] \n] {
+    lassign [split $line \t] action inst pin net
+    if {$action eq "join" && [string match spare_* $inst]} {
+      dict set spare_joins $inst/$pin $net
+    }
+  }
+  close $list_file
+  if {![dict size $spare_joins]} {
+    lappend spare_faults "no spare pin in $::env(CHECK_CONNECTIONS)"
+  }
+}
+set joined 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_([^_]+)_([a-z]+[0-9]+)$} $name -> group role]} continue
@@ -461,6 +478,14 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
     set net [$iterm getNet]
+    set pin_name $name/[[$iterm getMTerm] getName]
+    if {[dict exists $spare_joins $pin_name]} {
+      if {$net eq "NULL" || [$net getName] ne [dict get $spare_joins $pin_name]} {
+        lappend spare_faults "$pin_name on [expr {$net eq "NULL" ? "no net" : [$net getName]}], listed on [dict get $spare_joins $pin_name]"
+      }
+      incr joined
+      continue
+    }
     set tie_net [expr {$net ne "NULL" && [string match "spare_${group}_tie*" [$net getName]]}]
     if {[$iterm isOutputSignal] ? ($net ne "NULL" && !($tie_net && [string match tie* $role])) : !$tie_net} {
       lappend spare_faults "$name/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
@@ -470,8 +495,8 @@ foreach inst [$block getInsts] {
 set contents [lsort -unique [lmap {group cells} $groups {lsort $cells}]]
 rule spare_groups [expr {[dict size $groups] == [dict get $limits spare_groups] && [llength $contents] == 1}] \
   "[dict size $groups] spare groups of [llength [lindex $contents 0]] cells, [llength $contents] kinds of group"
-rule spare_cells [expr {[dict size $groups] && ![llength $spare_faults]}] \
-  "spare cells fixed, RVT, inputs tied and outputs open [lrange $spare_faults 0 2]"
+rule spare_cells [expr {[dict size $groups] && ![llength $spare_faults] && $joined == [dict size $spare_joins]}] \
+  "spare cells fixed, RVT, inputs tied and outputs open but $joined listed pins [lrange $spare_faults 0 2]"
 
 puts "check_floorplan: [expr {$failed ? "FAIL, $failed rules" : "PASS"}]"
 exit [expr {$failed ? 1 : 0}]
