@@ -413,3 +413,5 @@ include tools/reset_sim.mk
 include tools/mutant_proofs.mk
 include tools/gating.mk
 include tools/status.mk
+
+include flow/metal_eco.mk
