@@ -2,8 +2,11 @@
 # eco_views.mk  Hand-off views of the release 1.3 metal ECO
 # ====================================================================
 
-ECO_VIEWS    := $(METAL_ECO)/views
-ECO_VIEWS_DB := $(ECO_VIEWS)/cpmd.odb
+# ECO_VIEWS_DEF and ECO_VIEWS make the same views of another DEF, such
+# as the base's, in a folder of its own.
+ECO_VIEWS_DEF ?= $(METAL_ECO)/cpmd.def
+ECO_VIEWS     ?= $(METAL_ECO)/views
+ECO_VIEWS_DB  := $(ECO_VIEWS)/cpmd.odb
 
 .PHONY: eco_views eco_check_pins
 
@@ -14,10 +17,17 @@ eco_views: $(ECO_VIEWS)/cpmd.gds $(ECO_VIEWS)/cpmd.v $(addprefix $(ECO_VIEWS)/,$
 # --------------------------------------------------------------------
 
 # The views script reads a database, and the ECO exists as a DEF only.
-$(ECO_VIEWS_DB): $(METAL_ECO)/cpmd.def
+# The DEF lists the supply pins first, where the base's database holds
+# them last. They are moved to the end of a copy before it is read, so
+# that the abstract and the Liberty list the pins in the base's order.
+$(ECO_VIEWS_DB): $(ECO_VIEWS_DEF)
 	mkdir -p $(ECO_VIEWS)
+	awk '/^PINS / {pins = 1} \
+	  pins && /^END PINS/ {printf "%s", held; pins = 0} \
+	  pins && /^    - / {supply = /\+ USE (POWER|GROUND)/} \
+	  pins && supply {held = held $$0 "\n"; next} {print}' $< > $(ECO_VIEWS)/cpmd.def
 	{ for lef in $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(abspath $<)"; echo "write_db $(abspath $@)"; } > $@.tcl
+	  echo "read_def $(abspath $(ECO_VIEWS))/cpmd.def"; echo "write_db $(abspath $@)"; } > $@.tcl
 	$(call run_layout_tcl,$@.tcl) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # --------------------------------------------------------------------
@@ -52,5 +62,5 @@ $(ECO_VIEWS)/cpmd_%.lib: $(ECO_VIEWS)/cpmd_func.sdc $(ECO_VIEWS)/cpmd_rcmax.spef
 # --------------------------------------------------------------------
 
 # The ECO's DEF and LEF and the committed LEF, each held to the pin plan
-eco_check_pins: $(METAL_ECO)/cpmd.def $(ECO_VIEWS)/cpmd.lef
-	$(call check_pin_files,$(METAL_ECO)/cpmd.def,$(ECO_VIEWS)/cpmd.lef views/cpmd.lef)
+eco_check_pins: $(ECO_VIEWS_DEF) $(ECO_VIEWS)/cpmd.lef
+	$(call check_pin_files,$(ECO_VIEWS_DEF),$(ECO_VIEWS)/cpmd.lef views/cpmd.lef)

@@ -5,11 +5,16 @@
 include = ["signoff/cpmd.limits.toml", "signoff/cpmd_common.toml"]
 design  = "build/cpmd/status/src/design.json"
 
+# The ECO's folder can be given as -D metal_eco=FOLDER, for a trial on
+# another ECO run.
+[vars]
+metal_eco = "build/cpmd/metal_eco"
+
 # The patched synthesis is the equivalence reference of the ECO.
 [files]
 synth = "build/cpmd/status/synth/cpmd.v"
-def   = "build/cpmd/metal_eco/cpmd.def"
-gds   = "build/cpmd/metal_eco/cpmd.gds"
+def   = "$metal_eco/cpmd.def"
+gds   = "$metal_eco/cpmd.gds"
 
 # --------------------------------------------------------------------
 # Frozen base
