@@ -8,7 +8,7 @@ ECO_VIEWS_DEF ?= $(METAL_ECO)/cpmd.def
 ECO_VIEWS     ?= $(METAL_ECO)/views
 ECO_VIEWS_DB  := $(ECO_VIEWS)/cpmd.odb
 
-.PHONY: eco_views eco_check_pins
+.PHONY: eco_views eco_views_update eco_check_pins
 
 eco_views: $(ECO_VIEWS)/cpmd.gds $(ECO_VIEWS)/cpmd.v $(addprefix $(ECO_VIEWS)/,$(VIEW_FILES))
 
@@ -56,6 +56,14 @@ $(ECO_VIEWS)/cpmd_%.lib: $(ECO_VIEWS)/cpmd_func.sdc $(ECO_VIEWS)/cpmd_rcmax.spef
 	  VIEW_SDC=$(abspath $(ECO_VIEWS))/cpmd_func_undriven.sdc VIEW_SPEF=$(abspath $(ECO_VIEWS))/$(VIEW_SPEF_$*) \
 	  VIEW_LIBS="$(LIBS_$*)" \
 	  $(call run_layout_tcl,flow/views.tcl) > $(ECO_VIEWS)/liberty_$*.log 2>&1 || { tail -20 $(ECO_VIEWS)/liberty_$*.log; exit 1; }
+
+# The committed Liberty and constraints of the ECO take the built ones
+# only on demand. Its LEF is the base's and is not copied.
+ECO_VIEW_FILES := cpmd_slow.lib cpmd_fast.lib cpmd_func.sdc cpmd_shift.sdc
+
+eco_views_update: eco_views
+	mkdir -p views/eco
+	cp $(addprefix $(ECO_VIEWS)/,$(ECO_VIEW_FILES)) views/eco/
 
 # --------------------------------------------------------------------
 # Pins

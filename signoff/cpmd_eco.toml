@@ -50,25 +50,29 @@ figure = "nets_rerouted"
 max    = 8
 
 # --------------------------------------------------------------------
-# Hand-off views of the ECO against the committed ones
+# Hand-off views of the ECO
 # --------------------------------------------------------------------
 
+# A metal-only change leaves the abstract as it was, so the ECO's LEF
+# is held to the base's committed one.
 [[rebuilt]]
 committed = "views/cpmd.lef"
 built     = "build/cpmd/metal_eco/views/cpmd.lef"
 
+# Liberty and constraints are extracted from the ECO's DEF and are
+# committed under views/eco by make eco_views_update.
 [[rebuilt]]
-committed = "views/cpmd_slow.lib"
+committed = "views/eco/cpmd_slow.lib"
 built     = "build/cpmd/metal_eco/views/cpmd_slow.lib"
 
 [[rebuilt]]
-committed = "views/cpmd_fast.lib"
+committed = "views/eco/cpmd_fast.lib"
 built     = "build/cpmd/metal_eco/views/cpmd_fast.lib"
 
 [[rebuilt]]
-committed = "views/cpmd_func.sdc"
+committed = "views/eco/cpmd_func.sdc"
 built     = "build/cpmd/metal_eco/views/cpmd_func.sdc"
 
 [[rebuilt]]
-committed = "views/cpmd_shift.sdc"
+committed = "views/eco/cpmd_shift.sdc"
 built     = "build/cpmd/metal_eco/views/cpmd_shift.sdc"
