@@ -2,7 +2,7 @@
 # eco_checks.mk  Own checks of the release 1.3 metal ECO
 # ====================================================================
 
-# The checked netlist, the stage copy and the reset macro come from
+# The checked netlist, the proof's job and the reset macro come from
 # equivalence.mk and reset_sim.mk, the patched copy from status.mk and
 # the ECO's outputs from metal_eco.mk, all included ahead of this file.
 ifndef STATUS_SYNTH
@@ -23,7 +23,8 @@ ECO_NETLIST  := $(METAL_ECO)/cpmd.v
 
 # ECO_EQUIV_RTL and ECO_EQUIV_NETLIST put the unpatched RTL or another
 # netlist in place of the patched RTL and the ECO's functional netlist,
-# to see the proof fail on a known fault.
+# to see the proof fail on a known fault. Such a trial needs a folder of
+# its own in ECO_EQUIV, since the reference there is kept.
 ECO_EQUIV_RTL     ?= $(STATUS_RTL)
 ECO_EQUIV_NETLIST ?= $(ECO_NETCHECK)/netlist/cpmd_func.v
 
