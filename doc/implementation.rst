@@ -1193,3 +1193,153 @@ sessions           a missing FF library                             both FF sess
                                                                     fail
 sessions           ``GATE_TIMEOUT=5``                               every session times out, 6 checks fail
 =================  ===============================================  ==========================================
+
+15 Metal-only ECO
+=================
+
+15.1 Method
+-----------
+
+Release 1.3 makes ``STATUS`` bit 3 read the inverted synchronized
+core-alive bit, on the routed base layout, with changes to the metal
+and via layers only. The script ``flow/metal_eco.tcl`` reads the base's
+final DEF and finds every cell and net by query, so that it runs
+unchanged on any base with the same RTL and spare grid. It adds,
+removes, resizes and moves no cell and adds no flop. Only ``spare_*``
+cells and their tie nets are connected anew.
+
+The new term joins bit 3 of the read data ahead of the hold mux of the
+``apb_prdata[3]`` flop, which loads on ``quick`` from the free-running
+``pclk``. Of that mux's inputs, the enable nets are shared with the
+muxes of bits 2 and 4 and the hold input comes back from the flop's
+own output, so the one input left is the read data. The netlist has no
+single net for the ``STATUS`` address. Bits 0 and 1 of ``STATUS`` each
+enter their read mux in an OR group with the same two nets, which are
+both low at index 2 alone (checked over all 1,024 index values on the
+base netlist), so a spare NOR2 of these two nets gives the decode. The
+hold stage of ``u_alive_sync`` is a scan flop with only ``QN``, and
+synthesis keeps register polarity, so its ``QN`` net is the inverted
+core-alive bit and no inverter is needed. The logic is the following.
+
+.. code-block:: text
+
+   is_status      = NOR2(not_status_a, not_status_b)
+   read_data3_new = AO21(A1 = is_status, A2 = alive_sync_n, B = read_data3_old)
+
+Both cells come from the one group nearest the centroid of the hold
+mux, the alive flop and the decode and read-data drivers that still
+has its ``nor0`` and ``ao0`` tied off.
+
+15.2 Held wiring
+----------------
+
+The patch step cuts and joins the pins, removes the wiring of every
+net that it changes and writes ``patched.def``. It stops if a changed
+net has wiring above M5 in the base. The route step reads
+``patched.def`` in a scratch session and turns the wiring of every
+other net into special wiring of that net, so that the router can
+neither route nor push it. The changed nets are then routed globally
+and in detail on M2 to M5, and ``flow/metal_eco_splice.py`` copies
+their wiring from the scratch DEF into the patched DEF, with any via
+that the router generated. No repair stage runs. The outputs step
+writes the netlist and the extraction of the spliced DEF with the
+platform's extraction rules, as the final stage does, and the GDS is
+streamed from ``metal_eco/`` with a KLayout technology of its own.
+
+==========================  ==============================================
+File in ``metal_eco/``      Contents
+==========================  ==============================================
+``connections.tsv``         each pin joined or cut (action, cell, pin, net)
+``patched.def``             base layout with the new connectivity, unrouted
+``scratch.def``             scratch session after routing
+``cpmd.def``                the ECO layout
+``cpmd.gds``                the DEF streamed with the cells' GDS
+``cpmd.v``                  netlist without fill and taps
+``cpmd.spef``               extraction of the ECO layout
+``report.txt``              own check of the DEF against the base
+==========================  ==============================================
+
+15.3 Connections
+----------------
+
+Run m1, on release 1.2's final DEF, took group ``c7r0``, 22.8 um from
+the read logic, and made the connections of the following table.
+
+=========  =====================  ====  ========================
+Action     Cell                   Pin   Net
+=========  =====================  ====  ========================
+cut        ``_171263_`` (mux)     A1    ``_046398_``
+join       ``_171263_`` (mux)     A1    ``eco_read_data_3``
+cut        ``spare_c7r0_nor0``    A     ``spare_c7r0_tie0_net``
+join       ``spare_c7r0_nor0``    A     ``_046299_``
+cut        ``spare_c7r0_nor0``    B     ``spare_c7r0_tie1_net``
+join       ``spare_c7r0_nor0``    B     ``_046304_``
+cut        ``spare_c7r0_ao0``     A1    ``spare_c7r0_tie1_net``
+join       ``spare_c7r0_ao0``     A1    ``eco_status_select``
+cut        ``spare_c7r0_ao0``     A2    ``spare_c7r0_tie1_net``
+join       ``spare_c7r0_ao0``     A2    ``_026097_``
+cut        ``spare_c7r0_ao0``     B     ``spare_c7r0_tie1_net``
+join       ``spare_c7r0_ao0``     B     ``_046398_``
+join       ``spare_c7r0_nor0``    Y     ``eco_status_select``
+join       ``spare_c7r0_ao0``     Y     ``eco_read_data_3``
+=========  =====================  ====  ========================
+
+The names of the base nets are those of release 1.2's netlist, and a
+new base will give others.
+
+15.4 Checks
+-----------
+
+``make check_metal_eco`` compares the ECO's DEF with the base's. It
+counts cells added, removed, resized and moved, which must all be 0,
+and requires that the nets whose text changed are exactly those of the
+connection list and that the special nets, pins and blockages are
+unchanged. It then compares the shapes of each changed net by layer,
+counting a via on its bottom, cut and top layers. M6 to M9 and V5 to
+V8 must not change, and M1 may change only where a V1 via lands
+inside a spare cell. ``make check_eco_floorplan`` runs the floorplan
+check on the ECO's DEF with the connection list, whose spare rule
+accepts a spare pin on exactly its listed net, and the pin check
+against the pin plan. Run m1 gave the following figures.
+
+=================================  ==========================================
+Check                              Run m1
+=================================  ==========================================
+cells added, removed, resized,     0, 0, 0, 0
+moved
+nets changed                       8, exactly the listed nets
+special nets, pins, blockages      unchanged
+M1 (V1 landings)                   +16 and -14 shapes
+M2, M3, M4, M5                     +66/-60, +88/-59, +88/-25, +41/-0
+V1, V2, V3, V4                     +16/-14, +21/-19, +28/-15, +26/-0
+M6 to M9, V5 to V8                 no change
+M1 away from spare cells           16 (8 V1 landings moved), FAIL
+floorplan check, spare rule        ok, 7 listed spare pins
+same, bit 3 joins left unlisted    FAIL on ``spare_c7r0_ao0/A2``
+pin check                          289 signal pins as planned
+router violations                  0
+=================================  ==========================================
+
+The M1 rule fails. The changed nets are routed whole, and the router
+chose new access points on 8 pins of other cells on those nets (the
+fanout of ``_026097_``, ``_046299_`` and ``_046304_``, and the mux
+pin), each a V1 moved along its pin. No other layer breaks its rule.
+
+15.5 Timing
+-----------
+
+The base and the ECO were both extracted from their DEF in the same
+way, and read in the functional mode one corner a session. The
+following table gives the worst slack of run m1 in ps.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Base SS     ECO SS      Base FF     ECO FF
+==========================  ==========  ==========  ==========  ==========
+setup, worst                +3.3        +3.3        +121.0      +121.0
+hold, worst                 +26.7       +26.7       +10.7       +10.7
+setup into apb_prdata[3]    +5,393.4    +5,342.2    +5,695.5    +5,676.3
+hold into apb_prdata[3]     +118.8      +118.7      +52.9       +52.9
+==========================  ==========  ==========  ==========  ==========
+
+The worst setup path through the new cells runs from ``apb_paddr[9]``
+through the NOR2 and the AO21 (70 ps at SS) into ``apb_prdata[3]``.
