@@ -1309,11 +1309,11 @@ cells added, removed, resized,     0, 0, 0, 0
 moved
 nets changed                       8, exactly the listed nets
 special nets, pins, blockages      unchanged
-M1 (V1 landings)                   +16 and -14 shapes
-M2, M3, M4, M5                     +66/-60, +88/-59, +88/-25, +41/-0
-V1, V2, V3, V4                     +16/-14, +21/-19, +28/-15, +26/-0
+M1 (V1 landings)                   +14 and -12 shapes
+M2, M3, M4, M5                     +62/-56, +87/-58, +88/-25, +41/-0
+V1, V2, V3, V4                     +14/-12, +20/-18, +28/-15, +26/-0
 M6 to M9, V5 to V8                 no change
-M1 away from spare cells           16 (8 V1 landings moved), FAIL
+M1 away from spare cells           14 (7 V1 landings moved), FAIL
 floorplan check, spare rule        ok, 7 listed spare pins
 same, bit 3 joins left unlisted    FAIL on ``spare_c7r0_ao0/A2``
 pin check                          289 signal pins as planned
@@ -1321,9 +1321,11 @@ router violations                  0
 =================================  ==========================================
 
 The M1 rule fails. The changed nets are routed whole, and the router
-chose new access points on 8 pins of other cells on those nets (the
-fanout of ``_026097_``, ``_046299_`` and ``_046304_``, and the mux
-pin), each a V1 moved along its pin. No other layer breaks its rule.
+chose new access points on 7 pins of other cells on those nets (2 on
+``_026097_``, 3 on ``_046299_`` and 2 on ``_046304_``), each a V1
+moved along its pin by 36 to 72 nm. The mux pin keeps its V1 under its
+new net. Shapes are compared by place over all changed nets together.
+No other layer breaks its rule.
 
 15.5 Timing
 -----------

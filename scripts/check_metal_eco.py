@@ -181,22 +181,25 @@ def main():
     def in_spare(point):
         return any(box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3] for box in spare_boxes)
 
+    # Shapes are compared by place over all changed nets together, so a
+    # pin that keeps its via but changes net counts as unchanged.
+    before, after = Counter(), Counter()
+    for name in changed_all:
+        before.update(shapes(base_nets.get(name, ""), vias))
+        after.update(shapes(eco_nets[name], vias))
     layer_added, layer_removed = Counter(), Counter()
     m1_elsewhere = []
-    for name in changed_all:
-        before = Counter(shapes(base_nets.get(name, ""), vias))
-        after = Counter(shapes(eco_nets[name], vias))
-        for sign, difference in (("+", after - before), ("-", before - after)):
-            for shape, count in difference.items():
-                layer, kind, point, _ = shape
-                if kind == "unknown":
-                    faults.append(f"{name}: unread wiring token {layer}")
-                    continue
-                layers = vias[layer] if kind == "via" else [layer]
-                for each in layers:
-                    (layer_added if sign == "+" else layer_removed)[each] += count
-                if "M1" in layers and not (kind == "via" and in_spare(point)):
-                    m1_elsewhere.append(f"{sign}{name} {layer} at {point}")
+    for sign, difference in (("+", after - before), ("-", before - after)):
+        for shape, count in difference.items():
+            layer, kind, point, _ = shape
+            if kind == "unknown":
+                faults.append(f"unread wiring token {layer}")
+                continue
+            layers = vias[layer] if kind == "via" else [layer]
+            for each in layers:
+                (layer_added if sign == "+" else layer_removed)[each] += count
+            if "M1" in layers and not (kind == "via" and in_spare(point)):
+                m1_elsewhere.append(f"{sign}{layer} at {point}")
 
     for layer in sorted(set(layer_added) | set(layer_removed), key=lambda name: (name[0], int(name[1:]) if name[1:].isdigit() else 99)):
         print(f"check_metal_eco: layer {layer:<4} +{layer_added[layer]:<4} -{layer_removed[layer]}")
