@@ -4,12 +4,15 @@
 
 METAL_ECO      := $(BUILD)/metal_eco
 METAL_ECO_BASE := $(METAL_ECO)/base
-METAL_ECO_KEY  := $(call content_key,metal_eco,flow/metal_eco.tcl flow/metal_eco_splice.py flow/metal_eco.mk)
+METAL_ECO_KEY  := $(call content_key,metal_eco,flow/metal_eco.tcl flow/metal_eco_splice.py flow/metal_eco.mk tools/wiring_check.tcl)
 
+# A step's log is named by its third argument where one step runs
+# more than once in a folder.
 metal_eco_step = METAL_ECO_DIR=$(abspath $(1)) METAL_ECO_STEP=$(2) METAL_ECO_BASE_DEF=$(abspath $(FINAL))/cpmd.def \
-  $(call run_layout_tcl,flow/metal_eco.tcl) > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }
+  METAL_ECO_WIRING_CHECK=$(abspath tools/wiring_check.tcl) \
+  $(call run_layout_tcl,flow/metal_eco.tcl) > $(1)/$(or $(3),$(2)).log 2>&1 || { tail -20 $(1)/$(or $(3),$(2)).log; exit 1; }
 
-.PHONY: metal_eco check_metal_eco check_eco_floorplan timing_metal_eco
+.PHONY: metal_eco check_metal_eco check_eco_floorplan check_eco_extraction timing_metal_eco
 
 metal_eco: $(METAL_ECO)/cpmd.gds $(METAL_ECO)/cpmd.v $(METAL_ECO)/cpmd.spef
 
@@ -32,8 +35,16 @@ $(METAL_ECO)/cpmd.def: $(METAL_ECO)/scratch.def
 # Outputs
 # --------------------------------------------------------------------
 
-$(METAL_ECO)/cpmd.v $(METAL_ECO)/cpmd.spef &: $(METAL_ECO)/cpmd.def
+$(METAL_ECO)/cpmd.odb $(METAL_ECO)/cpmd.v &: $(METAL_ECO)/cpmd.def
 	$(call metal_eco_step,$(METAL_ECO),outputs)
+
+# The extraction of the final report, from a database of the DEF
+metal_eco_extract = METAL_ECO_SLOW_LIBS="$(LIBS_slow)" METAL_ECO_FAST_LIBS="$(LIBS_fast)" \
+  METAL_ECO_SDC=$(abspath $(ECO))/cpmd.sdc METAL_ECO_RC=$(abspath flow/final_report.tcl) \
+  $(call metal_eco_step,$(1),extract)
+
+$(METAL_ECO)/cpmd.spef: $(METAL_ECO)/cpmd.odb $(ECO)/cpmd.sdc flow/final_report.tcl
+	$(call metal_eco_extract,$(METAL_ECO))
 
 $(METAL_ECO)/klayout.lyt: $(TECH_LEF)
 	mkdir -p $(METAL_ECO)
@@ -58,15 +69,23 @@ check_eco_floorplan: $(METAL_ECO)/cpmd.def $(SYNTH)/cpmd.v
 	  $(call run_viewer,scripts/check_floorplan.tcl)
 	$(call check_pin_files,$<,)
 
-# The base is extracted from its DEF as the ECO is, so that the two
-# compare like for like.
-$(METAL_ECO_BASE)/cpmd.spef: $(FINAL)/cpmd.def flow/metal_eco.tcl
+# The base's DEF goes through the same database and extraction, which
+# must give the hand-off extraction again, net by net.
+$(METAL_ECO_BASE)/cpmd.spef: $(FINAL)/cpmd.def $(METAL_ECO_KEY) flow/final_report.tcl
 	mkdir -p $(METAL_ECO_BASE)
 	ln -sf $(abspath $<) $(METAL_ECO_BASE)/cpmd.def
 	$(call metal_eco_step,$(METAL_ECO_BASE),outputs)
+	$(call metal_eco_extract,$(METAL_ECO_BASE))
 
-metal_eco_timing = METAL_ECO_CORNER=$(2) METAL_ECO_LIBS="$(LIBS_$(2))" METAL_ECO_SDC=$(abspath $(FUNC_SDC)) \
-  $(call metal_eco_step,$(1),timing) && cat $(1)/timing_$(2).txt;
+check_eco_extraction: $(METAL_ECO_BASE)/cpmd.spef
+	python3 scripts/compare_spef.py $(FINAL)/cpmd.spef $<
 
-timing_metal_eco: $(METAL_ECO)/cpmd.spef $(METAL_ECO_BASE)/cpmd.spef
-	$(foreach side,$(METAL_ECO_BASE) $(METAL_ECO),$(foreach corner,slow fast,$(call metal_eco_timing,$(side),$(corner))))
+# Base and ECO timed on their own extraction, one corner a session
+metal_eco_timing = METAL_ECO_CORNER=$(3) METAL_ECO_LIBS="$(LIBS_$(3))" METAL_ECO_SDC=$(abspath $(FUNC_SDC)) \
+  METAL_ECO_SPEF=$(abspath $(2)) $(call metal_eco_step,$(1),timing,timing_$(3)) && cat $(1)/timing_$(3).txt;
+
+timing_metal_eco: $(METAL_ECO)/cpmd.spef $(FINAL)/cpmd.spef
+	mkdir -p $(METAL_ECO_BASE)
+	ln -sf $(abspath $(FINAL))/cpmd.def $(METAL_ECO_BASE)/cpmd.def
+	$(foreach corner,slow fast,$(call metal_eco_timing,$(METAL_ECO_BASE),$(FINAL)/cpmd.spef,$(corner)))
+	$(foreach corner,slow fast,$(call metal_eco_timing,$(METAL_ECO),$(METAL_ECO)/cpmd.spef,$(corner)))

@@ -7,12 +7,14 @@ set out_dir  $::env(METAL_ECO_DIR)
 set step     $::env(METAL_ECO_STEP)
 file mkdir $out_dir
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
-  read_lef $platform/lef/$sram.lef
+if {$step ne "extract"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} {
+    read_lef $platform/lef/$sram.lef
+  }
 }
 
 proc plain_name {object} {
@@ -261,8 +263,9 @@ if {$step eq "patch"} {
   # Changed nets
   # ------------------------------------------------------------------
 
-  # A changed net is routed anew on M2 to M5, so one with M6 or M7
-  # wiring in the base would change a frozen mask.
+  # A changed net keeps its base wiring, and the router adds and trims
+  # branches on M2 to M5 only. A net with wiring above M5 is refused
+  # all the same, because the router may move any of its wire.
   set changed [lsort -unique [lmap connection $connections {lindex $connection 3}]]
   set names_file [open $out_dir/changed_nets.txt w]
   foreach name $changed {
@@ -271,9 +274,6 @@ if {$step eq "patch"} {
     puts "metal_eco: net $name, [llength [$net getITerms]] pins, base wiring on levels $levels"
     if {[llength $levels] && [lindex $levels end] > 5} {
       utl::error FLW 984 "metal_eco: changed net $name has wiring above M5"
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
     }
     puts $names_file $name
   }
@@ -286,9 +286,13 @@ if {$step eq "patch"} {
 # ====================================================================
 
 # Every net outside the change is held as special wiring, so that the
-# router can neither route nor push it, and only the changed nets get
-# wiring. The router moves neighbours and clock trunks otherwise, even
-# with their wires marked FIXED.
+# router can neither route nor push it. The router moves neighbours and
+# clock trunks otherwise, even with their wires marked FIXED.
+#
+# The changed nets keep their base wiring as regular wiring. The router
+# loads it, trims the branches that end on cut pins and adds branches
+# to the new pins only. Routed whole, these nets got new access points
+# on the pins of ordinary cells, which moves their V1 and M1.
 if {$step eq "route"} {
   read_def $out_dir/patched.def
   set block [ord::get_db_block]
@@ -328,6 +332,9 @@ if {$step eq "route"} {
   global_route -guide_file $out_dir/route.guide -verbose
   detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
     -output_drc $out_dir/route_drc.rpt -verbose 1
+  if {[file size $out_dir/route_drc.rpt]} {
+    utl::error FLW 985 "metal_eco: router violations left, see route_drc.rpt"
+  }
   write_def $out_dir/scratch.def
 }
 
@@ -335,10 +342,12 @@ if {$step eq "route"} {
 # Outputs
 # ====================================================================
 
-# Netlist and extraction of the spliced layout, as the final stage
-# writes them
+# Database and netlist of the spliced layout, once its wiring has no
+# open, dead end or ring
 if {$step eq "outputs"} {
   read_def $out_dir/cpmd.def
+  source $::env(METAL_ECO_WIRING_CHECK)
+  write_db $out_dir/cpmd.odb
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -348,6 +357,32 @@ if {$step eq "outputs"} {
     }
   }
   write_verilog -remove_cells $physical $out_dir/cpmd.v
+}
+
+# ====================================================================
+# Extraction
+# ====================================================================
+
+# The session of the flow's final report, which wrote the base's
+# extraction: both corners' libraries, the database, the constraints
+# and the layer values. Without the libraries and the layer values the
+# extraction cuts wires into other pieces, and every net's resistance
+# changes.
+if {$step eq "extract"} {
+  source $platform/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::env(METAL_ECO_[string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $out_dir/cpmd.odb
+  read_sdc $::env(METAL_ECO_SDC)
+  source $platform/setRC.tcl
+  source $::env(METAL_ECO_RC)
+  set_propagated_clock [all_clocks]
+  global_connect
+
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out_dir/cpmd.spef
@@ -369,7 +404,7 @@ if {$step eq "timing"} {
   set ::clock_tree_built 1
   read_sdc $::env(METAL_ECO_SDC)
   source $platform/setRC.tcl
-  read_spef $out_dir/cpmd.spef
+  read_spef $::env(METAL_ECO_SPEF)
 
   set report [open $out_dir/timing_$corner.txt w]
   foreach {name side command} {
