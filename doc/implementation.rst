@@ -1233,37 +1233,80 @@ has its ``nor0`` and ``ao0`` tied off.
 15.2 Held wiring
 ----------------
 
-The patch step cuts and joins the pins, removes the wiring of every
-net that it changes and writes ``patched.def``. It stops if a changed
-net has wiring above M5 in the base. The route step reads
-``patched.def`` in a scratch session and turns the wiring of every
-other net into special wiring of that net, so that the router can
-neither route nor push it. The changed nets are then routed globally
-and in detail on M2 to M5, and ``flow/metal_eco_splice.py`` copies
-their wiring from the scratch DEF into the patched DEF, with any via
-that the router generated. No repair stage runs. The outputs step
-writes the netlist and the extraction of the spliced DEF with the
-platform's extraction rules, as the final stage does, and the GDS is
-streamed from ``metal_eco/`` with a KLayout technology of its own.
+The patch step cuts and joins the pins and writes ``patched.def``, in
+which every net keeps its base wiring. It stops if a changed net has
+wiring above M5 in the base. The route step reads ``patched.def`` in a
+scratch session and turns the wiring of every net outside the change
+into special wiring of that net, so that the router can neither route
+nor push it. The changed nets keep their wiring as regular wiring of
+the same net. The router loads that wiring as routed, trims the
+branches that end on cut pins and routes only the branches to the new
+pins, on M2 to M5. A violation left by the router stops the step.
+``flow/metal_eco_splice.py`` then copies the wiring of the changed nets
+from the scratch DEF into the patched DEF, with any via that the
+router generated. No repair stage runs.
+
+Run m1 removed the wiring of the changed nets and routed them whole.
+The router then chose new access points on 7 pins of ordinary cells
+on those nets (2 on ``_026097_``, 3 on ``_046299_`` and 2 on
+``_046304_``), each a V1 moved along its pin by 36 to 72 nm, which
+breaks the M1 rule of 15.5. From run m2 on the base wiring is kept.
+The router then reuses the base's landings, and the read mux pin keeps
+its V1 and the M2 and M3 above it under its new net.
+
+The outputs step reads the spliced DEF in a fresh session and runs
+the layout tool's wiring check, which must find no open, dead end or
+ring on any net. It then writes the database and the netlist. The GDS
+is streamed from ``metal_eco/`` with a KLayout technology of its own.
 
 ==========================  ==============================================
 File in ``metal_eco/``      Contents
 ==========================  ==============================================
 ``connections.tsv``         each pin joined or cut (action, cell, pin, net)
-``patched.def``             base layout with the new connectivity, unrouted
+``patched.def``             base layout with the new connectivity
 ``scratch.def``             scratch session after routing
 ``cpmd.def``                the ECO layout
+``cpmd.odb``                database read from ``cpmd.def``
 ``cpmd.gds``                the DEF streamed with the cells' GDS
 ``cpmd.v``                  netlist without fill and taps
-``cpmd.spef``               extraction of the ECO layout
+``cpmd.spef``               extraction of the ECO layout (15.3)
 ``report.txt``              own check of the DEF against the base
+``timing_<corner>.*``       slack summary and paths, with their logs
 ==========================  ==============================================
 
-15.3 Connections
+15.3 Extraction
+---------------
+
+The ECO's extraction must be the one that wrote the base's hand-off
+SPEF, so that the two compare like for like. The extract step builds
+that session again on ``cpmd.odb``. It reads the libraries of both
+corners, the database, the constraints that the ECO stage wrote
+(``eco/cpmd.sdc``), the platform's layer values and the M8 and M9
+resistance of the final report, and then extracts with the platform's
+rules. Without the libraries and the layer values the same rules cut
+the wires into other pieces, and the resistance of nearly every net
+changes (172,331 of 172,363 nets differed in run m1's extraction of
+the base).
+
+``make check_eco_extraction`` passes the base's final DEF through the
+same outputs and extract steps into ``metal_eco/base/`` and compares
+the result with ``final/cpmd.spef`` net by net. The total capacitance
+and the sum of the resistors of every net must agree to the 6 digits
+that the files print, with the same number of resistors. The check
+was seen to fail on run m1's extraction of the base, as given above.
+Release 1.2's hand-off SPEF was written by the final report, and
+release 1.2.1's by the ECO stage after its repair. The check passes on
+both (runs m2 and m3).
+
+15.4 Connections
 ----------------
 
-Run m1, on release 1.2's final DEF, took group ``c7r0``, 22.8 um from
-the read logic, and made the connections of the following table.
+Runs m2 and m3 are those of the present scripts. Run m2 started from
+release 1.2's final DEF (SHA-256 beginning ``a4db4aaf597b``) and run
+m3 from release 1.2.1's (``70b3302065c1``), the base that release 1.3
+freezes. Both took group ``c7r0``, 22.8 um from the read logic, as run
+m1 did, and both made the connections of the following table, with the
+same net names.
 
 =========  =====================  ====  ========================
 Action     Cell                   Pin   Net
@@ -1284,10 +1327,10 @@ join       ``spare_c7r0_nor0``    Y     ``eco_status_select``
 join       ``spare_c7r0_ao0``     Y     ``eco_read_data_3``
 =========  =====================  ====  ========================
 
-The names of the base nets are those of release 1.2's netlist, and a
-new base will give others.
+The base nets keep their names from release 1.2 to 1.2.1 because the
+RTL and synthesis did not change. Any other base can give other names.
 
-15.4 Checks
+15.5 Checks
 -----------
 
 ``make check_metal_eco`` compares the ECO's DEF with the base's. It
@@ -1297,51 +1340,76 @@ connection list and that the special nets, pins and blockages are
 unchanged. It then compares the shapes of each changed net by layer,
 counting a via on its bottom, cut and top layers. M6 to M9 and V5 to
 V8 must not change, and M1 may change only where a V1 via lands
-inside a spare cell. ``make check_eco_floorplan`` runs the floorplan
-check on the ECO's DEF with the connection list, whose spare rule
-accepts a spare pin on exactly its listed net, and the pin check
-against the pin plan. Run m1 gave the following figures.
+inside a spare cell. Shapes are compared by place over all changed
+nets together, so a V1 that stays in place under a new net counts as
+unchanged. ``make check_eco_floorplan`` runs the floorplan check on
+the ECO's DEF with the connection list, whose spare rule accepts a
+spare pin on exactly its listed net, and the pin check against the pin
+plan. The three runs gave the figures of the following table.
 
-=================================  ==========================================
-Check                              Run m1
-=================================  ==========================================
-cells added, removed, resized,     0, 0, 0, 0
-moved
-nets changed                       8, exactly the listed nets
-special nets, pins, blockages      unchanged
-M1 (V1 landings)                   +14 and -12 shapes
-M2, M3, M4, M5                     +62/-56, +87/-58, +88/-25, +41/-0
-V1, V2, V3, V4                     +14/-12, +20/-18, +28/-15, +26/-0
-M6 to M9, V5 to V8                 no change
-M1 away from spare cells           14 (7 V1 landings moved), FAIL
-floorplan check, spare rule        ok, 7 listed spare pins
-same, bit 3 joins left unlisted    FAIL on ``spare_c7r0_ao0/A2``
-pin check                          289 signal pins as planned
-router violations                  0
-=================================  ==========================================
+==============================  ======================  ======================  ======================
+Check                           Run m1 (1.2)            Run m2 (1.2)            Run m3 (1.2.1)
+==============================  ======================  ======================  ======================
+cells added, removed,           0, 0, 0, 0              0, 0, 0, 0              0, 0, 0, 0
+resized, moved
+nets changed                    8, the listed nets      8, the listed nets      8, the listed nets
+special nets, pins, blockages   unchanged               unchanged               unchanged
+M1 (V1 landings)                +14/-12                 +7/-5                   +7/-5
+M2                              +62/-56                 +22/-13                 +22/-14
+M3                              +87/-58                 +19/-2                  +20/-2
+M4                              +88/-25                 +28/-4                  +35/-3
+M5                              +41/-0                  +15/-0                  +21/-0
+V1, V2, V3, V4                  +14/-12, +20/-18,       +7/-5, +5/-0,           +7/-5, +5/-0,
+                                +28/-15, +26/-0         +6/-1, +10/-0           +7/-1, +14/-0
+M6 to M9, V5 to V8              no change               no change               no change
+M1 away from spare cells        14, FAIL                0                       0
+router violations               0                       0                       0
+wiring check                    not run                 no fault                no fault
+floorplan check, spare rule     7 listed spare pins     7 listed spare pins     7 listed spare pins
+pin check                       289 pins as planned     289 pins as planned     289 pins as planned
+base extraction against         172,331 nets differ,    0 nets differ           0 nets differ
+hand-off SPEF                   FAIL
+==============================  ======================  ======================  ======================
 
-The M1 rule fails. The changed nets are routed whole, and the router
-chose new access points on 7 pins of other cells on those nets (2 on
-``_026097_``, 3 on ``_046299_`` and 2 on ``_046304_``), each a V1
-moved along its pin by 36 to 72 nm. The mux pin keeps its V1 under its
-new net. Shapes are compared by place over all changed nets together.
-No other layer breaks its rule.
+In runs m2 and m3 the 7 added V1 vias land on the 7 spare pins that
+are joined, and the 5 removed ones are the tie-off landings of the 5
+spare inputs that are cut. Every pin of an ordinary cell keeps its
+base V1 and M1. The floorplan check was seen to fail when the bit 3
+joins were left off the connection list (on ``spare_c7r0_ao0/A2``),
+and the wiring check was seen to fail with 15 faults when one M5
+segment of ``eco_read_data_3`` was deleted from run m2's DEF. The stop
+on router violations has not been seen to act, because no run left
+any.
 
-15.5 Timing
+15.6 Timing
 -----------
 
-The base and the ECO were both extracted from their DEF in the same
-way, and read in the functional mode one corner a session. The
-following table gives the worst slack of run m1 in ps.
+The base is timed on its hand-off SPEF and the ECO on the extraction of
+15.3, in the functional mode, one corner a session. The following
+table gives the worst slack in ps of run m3, on release 1.2.1.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Base SS     ECO SS      Base FF     ECO FF
 ==========================  ==========  ==========  ==========  ==========
-setup, worst                +3.3        +3.3        +121.0      +121.0
-hold, worst                 +26.7       +26.7       +10.7       +10.7
-setup into apb_prdata[3]    +5,393.4    +5,342.2    +5,695.5    +5,676.3
-hold into apb_prdata[3]     +118.8      +118.7      +52.9       +52.9
+setup, worst                +4.5        +4.5        +125.7      +125.7
+hold, worst                 +33.2       +33.2       +5.8        +5.8
+setup into apb_prdata[3]    +5,396.0    +5,314.2    +5,697.1    +5,665.2
+hold into apb_prdata[3]     +120.0      +120.0      +53.2       +53.2
 ==========================  ==========  ==========  ==========  ==========
 
-The worst setup path through the new cells runs from ``apb_paddr[9]``
-through the NOR2 and the AO21 (70 ps at SS) into ``apb_prdata[3]``.
+Run m2, on release 1.2, gave the figures of the following table.
+
+==========================  ==========  ==========  ==========  ==========
+Figure                      Base SS     ECO SS      Base FF     ECO FF
+==========================  ==========  ==========  ==========  ==========
+setup, worst                +3.7        +3.7        +121.6      +121.6
+hold, worst                 +25.7       +25.7       +10.9       +10.9
+setup into apb_prdata[3]    +5,394.9    +5,324.4    +5,696.9    +5,669.8
+hold into apb_prdata[3]     +118.7      +118.7      +52.8       +52.8
+==========================  ==========  ==========  ==========  ==========
+
+The ECO changes no worst slack of the block. The worst setup path into
+``apb_prdata[3]`` still starts at ``apb_paddr[9]`` and now passes the
+AO21 from its ``B`` input, which adds 80.6 ps at SS in run m3. The
+path through the NOR2 has +5,559.2 ps at SS. Run m1's timing is left
+out, because its extraction was not that of the hand-off SPEF.
