@@ -38,7 +38,7 @@ $(METAL_ECO)/cpmd.def: $(METAL_ECO)/scratch.def
 $(METAL_ECO)/cpmd.odb $(METAL_ECO)/cpmd.v &: $(METAL_ECO)/cpmd.def
 	$(call metal_eco_step,$(METAL_ECO),outputs)
 
-# The extraction of the final report, from a database of the DEF
+# The hand-off extraction's session, on a database of the DEF
 metal_eco_extract = METAL_ECO_SLOW_LIBS="$(LIBS_slow)" METAL_ECO_FAST_LIBS="$(LIBS_fast)" \
   METAL_ECO_SDC=$(abspath $(ECO))/cpmd.sdc METAL_ECO_RC=$(abspath flow/final_report.tcl) \
   $(call metal_eco_step,$(1),extract)

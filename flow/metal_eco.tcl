@@ -363,11 +363,11 @@ if {$step eq "outputs"} {
 # Extraction
 # ====================================================================
 
-# The session of the flow's final report, which wrote the base's
-# extraction: both corners' libraries, the database, the constraints
+# The session in which the final report or the ECO stage wrote the
+# hand-off extraction, with both corners' libraries, the constraints
 # and the layer values. Without the libraries and the layer values the
-# extraction cuts wires into other pieces, and every net's resistance
-# changes.
+# extraction cuts the wires into other pieces, and nearly every net's
+# resistance changes.
 if {$step eq "extract"} {
   source $platform/liberty_suppressions.tcl
   define_corners slow fast
