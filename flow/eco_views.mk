@@ -16,18 +16,33 @@ eco_views: $(ECO_VIEWS)/cpmd.gds $(ECO_VIEWS)/cpmd.v $(addprefix $(ECO_VIEWS)/,$
 # Database of the ECO
 # --------------------------------------------------------------------
 
-# The views script reads a database, and the ECO exists as a DEF only.
-# The DEF lists the supply pins first, where the base's database holds
-# them last. They are moved to the end of a copy before it is read, so
-# that the abstract and the Liberty list the pins in the base's order.
-$(ECO_VIEWS_DB): $(ECO_VIEWS_DEF)
+# The DEF writer sorts the nets by name, where a database keeps them in
+# the order they were made, and the extraction lists the coupling of
+# each net in that order. The copy that is read lists the nets in the
+# order of the base's database and ahead of the pins, since a pin read
+# first makes its net first. The supply pins go last, as the base holds
+# them, so that the abstract and the Liberty list the pins in the base's
+# order. Nets that the base does not hold follow the others.
+$(ECO_VIEWS)/net_order.txt: $(ECO)/cpmd.odb
 	mkdir -p $(ECO_VIEWS)
-	awk '/^PINS / {pins = 1} \
-	  pins && /^END PINS/ {printf "%s", held; pins = 0} \
-	  pins && /^    - / {supply = /\+ USE (POWER|GROUND)/} \
-	  pins && supply {held = held $$0 "\n"; next} {print}' $< > $(ECO_VIEWS)/cpmd.def
-	{ for lef in $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS); do echo "read_lef $$lef"; done; \
-	  echo "read_def $(abspath $(ECO_VIEWS))/cpmd.def"; echo "write_db $(abspath $@)"; } > $@.tcl
+	{ echo "read_db $(abspath $<)"; \
+	  echo 'set out [open $(abspath $@).new w]'; \
+	  echo 'foreach net [[ord::get_db_block] getNets] { puts $$out [$$net getName] }'; \
+	  echo 'close $$out'; } > $@.tcl
+	$(call run_layout_tcl,$@.tcl) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.new $@
+
+# The base's database also carries the layer values of the platform and
+# of the final report, which the extraction of the views reads, and a
+# DEF carries none. They are set again before the database is written,
+# after the libraries that give their units.
+$(ECO_VIEWS_DB): $(ECO_VIEWS_DEF) $(ECO_VIEWS)/net_order.txt flow/eco_views_def.py flow/final_report.tcl
+	python3 flow/eco_views_def.py --def $< --order $(ECO_VIEWS)/net_order.txt --out $(ECO_VIEWS)/cpmd.def
+	{ for lib in $(LIBS_slow); do echo "read_liberty $$lib"; done; \
+	  for lef in $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS); do echo "read_lef $$lef"; done; \
+	  echo "read_def $(abspath $(ECO_VIEWS))/cpmd.def"; \
+	  echo "source $(ASAP7_DIR)/setRC.tcl"; echo "source $(abspath flow/final_report.tcl)"; \
+	  echo "write_db $(abspath $@)"; } > $@.tcl
 	$(call run_layout_tcl,$@.tcl) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # --------------------------------------------------------------------
