@@ -1312,16 +1312,18 @@ that the files print, with the same number of resistors. The check
 was seen to fail on run m1's extraction of the base, as given above.
 Release 1.2's hand-off SPEF was written by the final report, and
 release 1.2.1's by the ECO stage after its repair. The check passes on
-both (runs m2 and m3).
+both (runs m2, m3 and m4).
 
 15.4 Connections
 ----------------
 
-Runs m2 and m3 are those of the present scripts. Run m2 started from
-release 1.2's final DEF (SHA-256 beginning ``a4db4aaf597b``) and run
-m3 from release 1.2.1's (``70b3302065c1``), the base that release 1.3
-freezes. Both took group ``c7r0``, 22.8 um from the read logic, as run
-m1 did, and both made the connections of the following table, with the
+Runs m2 to m4 are those of the present scripts. Run m2 started from
+release 1.2's final DEF (SHA-256 beginning ``a4db4aaf597b``), and runs
+m3 and m4 from release 1.2.1's (``70b3302065c1``), the base that
+release 1.3 freezes. Run m4 is the ECO chain of ``make signoff`` on
+release 1.2.1's database at commit 87be002, without the whole sign-off.
+All three took group ``c7r0``, 22.8 um from the read logic, as run m1
+did, and all made the connections of the following table, with the
 same net names.
 
 =========  =====================  ====  ========================
@@ -1397,6 +1399,23 @@ segment of ``eco_read_data_3`` was deleted from run m2's DEF. The stop
 on router violations has not been seen to act, because no run left
 any.
 
+Run m4 gave the figures of run m3 in every row of the table above. Its
+checks of the ECO's netlist and views gave the results of the
+following table.
+
+==========================  ================================================
+Check                       Run m4 (1.2.1)
+==========================  ================================================
+``status_synth``            143,277 cells with the macros, Vt check passed
+``status_sim``              ``core_reset`` and ``apb_reset`` passed, bit 3
+                            read 29 and 2 times
+``eco_net_bound``           8 nets listed, goal ``nets_rerouted`` at most 8
+``eco_equiv``               equivalent to the patched RTL, exit 0
+``eco_scan``                16 chains shifted, 50 clock gates captured
+``eco_reset``               patched RTL and ECO netlist, 0 errors each
+``eco_check_pins``          289 pins as planned in the DEF and both LEFs
+==========================  ================================================
+
 15.6 Timing
 -----------
 
@@ -1429,3 +1448,85 @@ The ECO changes no worst slack of the block. The worst setup path into
 AO21 from its ``B`` input, which adds 80.6 ps at SS in run m3. The
 path through the NOR2 has +5,559.2 ps at SS. Run m1's timing is left
 out, because its extraction was not that of the hand-off SPEF.
+
+15.7 Views
+----------
+
+The views of the ECO are made by the base's views script from a
+database that is read from the ECO's DEF. That database must hold what
+the base's database holds wherever the views read it. To find what a
+DEF leaves out, the base's own final DEF was taken through the same
+step and its views were compared with those of the base's database.
+Two differences were found, and both are now repaired in the step.
+
+The base's database carries the resistance and capacitance of every
+layer, as the platform's layer settings and the M8 and M9 values of
+the final report leave them, and the extraction of the views reads
+them. A DEF carries none, so the step sets them again before it writes
+the database. It reads the slow libraries first, because they give the
+units of these values. Without them the values were stored in other
+units, and the extraction again differed on nearly every net.
+
+The DEF writer sorts the nets by name, where a database keeps them in
+the order in which they were made. The extraction lists the coupling
+capacitance of each net in database order, and the timing model sums
+it in that order. With the nets in name order, every net had the
+base's capacitance and resistance, but 7,084 nets listed their
+coupling in another order, and 23 values of the SS Liberty and 18 of
+the FF one moved in their last digit. The step therefore reads a copy
+of the DEF whose nets follow the order of the base's database, which
+it lists from ``eco/cpmd.odb``. The copy puts the pins after the nets,
+because a pin that is read first makes its net first, and the supply
+pins last. Nets that the base does not hold, the ECO's two new nets,
+follow all others, as an edit of the database would add them.
+
+The following table gives the views of release 1.2.1's own final DEF
+against those of its database in run m4, for each state of the step.
+
+==============================  ================  ===============  =================
+State of the step               SPEF nets that    ``core_clk``     Liberty lines
+                                differ            mean arrival SS  that differ (SS)
+==============================  ================  ===============  =================
+base's database                 reference         343.3 ps         reference
+DEF as read, no layer values    172,395           351.0 ps         10,608
+layer values before libraries   172,395           331.9 ps         not compared
+layer values, name order        0                 343.3 ps         23
+layer values, base's order      0, same text      343.3 ps         0
+==============================  ================  ===============  =================
+
+In the last state the constraints, the abstract, the netlist and both
+SPEF files are the same text as the base's, and the Liberty of both
+corners is the same. The ECO's views are built in that state and
+committed under ``views/eco`` by ``make eco_views_update``. Their
+constraints and abstract are the base's, and the mean clock arrivals
+agree to 0.1 ps at both corners.
+
+The ECO's SPEF changes the resistance of the six nets that were
+rewired and adds the two new nets. Its new M2 to M5 wiring also
+changes the coupling, so the capacitance of 272 nets changes, among
+them leaf and trunk nets of both clock trees, ``core_rst_n`` and
+``scan_in`` bits 2, 3 and 14. Of the 3,685 tables and attributes of
+the SS Liberty, 286 differ from the base's, on 66 pins, and 284 of the
+FF one. Their changes are given in the following table.
+
+================================  ===============  ===============  =============================
+Pins and figure                   SS change        FF change        Cause
+================================  ===============  ===============  =============================
+``apb_paddr`` bits 4, 5, 10 and   +37.2 ps         +14.5 ps         new path through the NOR2
+11, setup to ``pclk``                                               and the AO21
+``apb_paddr`` bits 2, 3 and 6     up to +0.56 ps   up to +0.19 ps   load of the new pins and
+to 9, setup to ``pclk``                                             wiring on the decode and
+                                                                    read-data nets
+``apb_prdata`` bits 2 and 15,     +0.37, -0.15 ps  +0.14, -0.07 ps  coupling to the new wiring
+clock to output
+``pclk`` minimum period           +0.11 ps         +0.05 ps         coupling on the ``pclk`` tree
+``scan_in[11]``, setup and hold   up to 0.10 ps    up to 0.04 ps    coupling to the new wiring
+``core_rst_n``, ``scan_in`` bits  +0.003 to        +0.003 to        coupling to the new wiring
+2, 3 and 14, input capacitance    +0.012 fF        +0.012 fF
+arcs of the other pins            below 0.1 ps     below 0.1 ps     coupling to the new wiring
+================================  ===============  ===============  =============================
+
+Only the first row follows from the new function. The other changes
+come from the load and coupling of the new wiring and stay below
+0.6 ps, so the views differ from the base's slightly beyond the paths
+through the new cells.
