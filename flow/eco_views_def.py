@@ -57,6 +57,8 @@ def main():
 
     if not pins or not nets:
         sys.exit(f"eco_views_def: FAIL no PINS or NETS in {args.source}")
+    if not order:
+        sys.exit(f"eco_views_def: FAIL no net order in {args.order}")
 
     # Supply pins last
     entries, entry = [], []
@@ -74,6 +76,8 @@ def main():
     listed = [name for name in order if name in nets]
     known = set(listed)
     extra = [name for name in net_names if name not in known]
+    if not listed:
+        sys.exit(f"eco_views_def: FAIL no net of {args.source} in {args.order}")
 
     with open(args.out, "w") as out:
         out.writelines(head)
