@@ -1530,3 +1530,26 @@ Only the first row follows from the new function. The other changes
 come from the load and coupling of the new wiring and stay below
 0.6 ps, so the views differ from the base's slightly beyond the paths
 through the new cells.
+
+15.8 Sign-off subsets
+---------------------
+
+In run m4 two subsets of the ECO's sign-off configuration were run on
+release 1.2.1's ECO, with the verdicts of the following table. The
+whole sign-off and its timing, layout, deck, RTL, mutant and power
+groups were not run.
+
+==================================  =========================================
+Subset                              Result
+==================================  =========================================
+lock, design, frozen, goals,        FAIL on goals alone. The lock, 14 design
+rebuilt                             items, 15 frozen ones and 5 views passed.
+equiv, structure, crossings         PARTIAL, all three passed
+==================================  =========================================
+
+The five goals of the ECO passed (no cell added, removed, resized or
+moved, and 8 nets rerouted against a bound of 8). The other three
+goals, ``bench_pass_cycles``, ``bench_codeword_cycles`` and
+``die_area_um2``, come from the bench and size checks, which the subset
+leaves out, so they measured no figure and were reported as errors.
+They are left to the whole sign-off.
