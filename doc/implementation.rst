@@ -1421,7 +1421,8 @@ Check                       Run m4 (1.2.1)
 
 The base is timed on its hand-off SPEF and the ECO on the extraction of
 15.3, in the functional mode, one corner a session. The following
-table gives the worst slack in ps of run m3, on release 1.2.1.
+table gives the worst slack in ps of run m3, on release 1.2.1. Run m4
+gave the same figures.
 
 ==========================  ==========  ==========  ==========  ==========
 Figure                      Base SS     ECO SS      Base FF     ECO FF
