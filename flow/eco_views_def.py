@@ -46,11 +46,9 @@ def main():
                     current = line.split()[1]
                     net_names.append(current)
                     nets[current] = []
-                nets[current].append(PIN_CONNECTION.sub("", line) if current else line)
+                nets[current].append(PIN_CONNECTION.sub("", line))
                 continue
-            if line.startswith("END DESIGN"):
-                tail.append(line)
-            elif net_names or pins:
+            if net_names or pins:
                 tail.append(line)
             else:
                 head.append(line)
