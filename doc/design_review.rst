@@ -168,3 +168,39 @@ R21   Spare flops break the project's scan        medium    Spares are placed af
       a chain with its clock tied, and the scan             says that spare flops are not scanned.
       stitch releases locked flops.
 ====  ==========================================  ========  ======================================  ============================
+
+6 Review of release 1.3
+=======================
+
+The plan of release 1.3 (metal-only ECO, core reset in ``STATUS``) had
+a review of its own, which also asked for release 1.2.1 ahead of it.
+Its cases are listed in the following table. The ECO's checks named
+here were run on release 1.2.1's database (runs m3 and m4 in the
+implementation document, 15), and the ECO's whole sign-off has not yet
+run.
+
+====  ==========================================  ========  ======================================  ============================
+No.   Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R22   M1 cannot be frozen, since every spare      high      M1 to M5 and V1 to V4 may change, M1    ``make check_metal_eco``
+      output that the ECO joins gets a new V1               only by V1 landings on spare pins; M6   (M1 rule, layers); the
+      on its M1 pin, and a rerouted net with                to M9 and V5 to V8 frozen; the          frozen check's layer items
+      M6 or M7 wiring changes V5.                           changed nets have no wiring above M4.   in ``cpmd_eco.toml``
+R23   The floorplan check's spare rule fails      high      The rule reads the connection list and  ``make check_eco_floorplan``,
+      the ECO by construction.                              accepts exactly the listed pins.        seen failing on an unlisted
+                                                                                                    connection
+R24   A missed target carried into the frozen     high      Release 1.2.1 first: the cause read,    tree report and whole
+      base with no attempt (mean arrival at                 three attempts, the base taken from     sign-off s7
+      SS 358.8 against 356 ps).                             the one that met both limits.           (``runs/t1_tree.rst``)
+R25   The frozen start cannot be read as a        medium    The start is the base's final DEF.      frozen check of
+      database.                                                                                     ``cpmd_eco.toml``, which
+                                                                                                    passed 15 of 15 (run m4)
+R26   The project's equivalence refuses the       medium    The ECO netlist is proved against the   ``make eco_equiv``, exit 0
+      ECO, since a fresh synthesis of the                   patched RTL, with stage hints from the  on the ECO of 1.2.1; the bad
+      patched RTL never equals the base                     patched synthesis.                      inputs end undecided
+      netlist.                                                                                      (exit 2), not disproved
+R27   Held wiring has no method; a detailed       medium    The DEF method: other nets special,     ``nets_rerouted`` goal of
+      route on a routed block moves nets that               changed nets keep their base wiring     ``cpmd_eco.toml`` (8 of 8)
+      it never touched.                                     and are routed on M2 to M5, then        and the wiring check of
+                                                            spliced into the patched DEF.           the spliced DEF
+====  ==========================================  ========  ======================================  ============================
