@@ -705,16 +705,16 @@ tree after the clock tree stage and after the ECO, one corner a
 session, and writes the figures of the following table to
 ``build/cpmd/tree/``. It stops when a section finds nothing to measure.
 
-==============================  ==============  ==============  ==============  ========
-Figure                          release 1.0     release 1.1     release 1.2     Limit
-                                (r15)           (s5)            (s6)
-==============================  ==============  ==============  ==============  ========
-mean arrival at SS              356.4 ps        342.0 ps        358.8 ps        356 ps
-mean arrival at FF              211.7 ps        204.4 ps        210.6 ps        212 ps
-``dec_*`` register spread, SS   3.1 ps          5.2 ps          5.0 ps          7.5 ps
-``dec_*`` register spread, FF   2.9 ps          4.1 ps          4.2 ps          7.5 ps
-worst gating setup slack, SS    141.2 ps        40.0 ps         45.3 ps         0
-==============================  ==============  ==============  ==============  ========
+==============================  ==============  ==============  ==============  ==============  ========
+Figure                          release 1.0     release 1.1     release 1.2     release 1.2.1   Limit
+                                (r15)           (s5)            (s6)            (s7)
+==============================  ==============  ==============  ==============  ==============  ========
+mean arrival at SS              356.4 ps        342.0 ps        358.8 ps        343.3 ps        356 ps
+mean arrival at FF              211.7 ps        204.4 ps        210.6 ps        211.8 ps        212 ps
+``dec_*`` register spread, SS   3.1 ps          5.2 ps          5.0 ps          2.9 ps          7.5 ps
+``dec_*`` register spread, FF   2.9 ps          4.1 ps          4.2 ps          3.0 ps          7.5 ps
+worst gating setup slack, SS    141.2 ps        40.0 ps         45.3 ps         50.7 ps         0
+==============================  ==============  ==============  ==============  ==============  ========
 
 The mean arrival of release 1.2 at SS missed its limit by 2.8 ps. The
 tree builder took the same settings as in release 1.1 on a placement
@@ -797,6 +797,11 @@ uncertainty                        22.0
 library setup                      15.3
 slack                              +1.0
 =================================  =================
+
+In release 1.2.1 the earlier tree and the ECO's setup margin (10) gave
+the ``dec_rx_data`` inputs their slack back. The least setup slack of
+the block is +6.1 ps, on ``dec_rx_data[32]``, and the least hold slack
++7.1 ps, on ``dec_rx_data[2]``, both in the sign-off of run s7.
 
 9 Routing
 =========

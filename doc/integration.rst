@@ -18,41 +18,41 @@ straps. The block's sign-off status is kept in the README.
 
 Every figure that a new layout can change is given in this section,
 and the later sections refer to it. Each figure names the run that
-made it. The runs are listed in the Tomelloso-CPMD run table. Run s5
-is the whole sign-off of release 1.1, whose ``make signoff`` built the
-layout again from a clean checkout, and the views of s5 are the views
+made it. The runs are listed in the Tomelloso-CPMD run table. Run s7
+is the whole sign-off of release 1.2.1, whose ``make signoff`` built the
+layout again from a clean checkout, and the views of s7 are the views
 that ``make views`` wrote in that build, which the sign-off held equal
 to the committed ones.
 
 ====================================  ======================================  ============
 Figure                                Value                                   Run
 ====================================  ======================================  ============
-outline                               300.133 x 237.559 um (71,299 um2)       views of s5
-signal pins                           289, of which 120 south on M3, 100      views of s5
+outline                               300.133 x 237.559 um (71,299 um2)       views of s7
+signal pins                           289, of which 120 south on M3, 100      views of s7
                                       east on M4 and 69 west on M4
-pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of s5
+pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of s7
                                       um on M4, each touching the edge
-supply pins                           28 VDD and 28 VSS straps on M9,         views of s5
+supply pins                           28 VDD and 28 VSS straps on M9,         views of s7
                                       1.6 um wide, from y = 1.071 to
                                       236.259 um
-first VSS strap                       x = 2.28 to 3.88 um                     views of s5
-first VDD strap                       x = 5.48 to 7.08 um                     views of s5
-last VDD strap                        x = 297.08 to 298.68 um                 views of s5
-mean clock arrival, ``core_clk``      342.0 ps at SS, 204.4 ps at FF          views of s5
-mean clock arrival, ``pclk``          108.1 ps at SS, 64.1 ps at FF           views of s5
-reference register, ``core_clk``      ``g_engine[1].u_engine.u_branch_        views of s5
-                                      forward.side_pipe[2][31]$_DFF_P_``
-reference register, ``pclk``          ``u_control.u_apb_regs.                 views of s5
-                                      count_copy[82]$_DFFE_PP_``
-setup slack, worst mode and corner    +4.7 ps (``func`` at SS)                s5
-hold slack, worst mode and corner     +5.4 ps (``func`` at FF)                s5
-static IR drop, worst rail            2.21% of 0.7 V (15.5 mV)                s5
-share of the 3% drop limit            74%                                     s5
-power at TT, sustained workload       189.1 mW, with 2 mW for each memory     s5
-power at TT, ``slow_decoder`` run     109.9 mW, with 2 mW for each memory     w6
-scan chain lengths                    1,841 or 1,842 flops on each            s5
+first VSS strap                       x = 2.28 to 3.88 um                     views of s7
+first VDD strap                       x = 5.48 to 7.08 um                     views of s7
+last VDD strap                        x = 297.08 to 298.68 um                 views of s7
+mean clock arrival, ``core_clk``      343.3 ps at SS, 211.8 ps at FF          views of s7
+mean clock arrival, ``pclk``          86.2 ps at SS, 53.1 ps at FF            views of s7
+reference register, ``core_clk``      ``u_reestimator.g_engine[0].u_step.     views of s7
+                                      s3_best_i[8]$_DFF_P_``
+reference register, ``pclk``          ``u_control.u_apb_regs.                 views of s7
+                                      count_copy[58]$_DFFE_PP_``
+setup slack, worst mode and corner    +6.1 ps (``func`` at SS)                s7
+hold slack, worst mode and corner     +7.1 ps (``func`` at FF)                s7
+static IR drop, worst rail            2.52% of 0.7 V (17.6 mV)                s7
+share of the 3% drop limit            84%                                     s7
+power at TT, sustained workload       190.6 mW, with 2 mW for each memory     s7
+power at TT, ``slow_decoder`` run     110.9 mW, with 2 mW for each memory     w8
+scan chain lengths                    1,841 or 1,842 flops on each            s7
                                       ``core_clk`` chain, 166 on ``pclk``
-model against flat, largest gap       0.4 ps                                  views of s5
+model against flat, largest gap       0.5 ps                                  views of s7
 ====================================  ======================================  ============
 
 The pins lie in the groups given in the following table, each with the
@@ -92,20 +92,20 @@ describes. The following table gives the result.
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 Port               Clock         Figure                     SS flat  SS model  Diff  FF flat  FF model  Diff
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
-``smp_valid``      ``core_clk``  setup                      -90.5    -90.5     +0.0  -84.0    -84.0     +0.0
-``smp_valid``      ``core_clk``  hold                       189.3    189.3     +0.0  139.9    139.9     +0.0
-``smp_ready``      ``core_clk``  clock to output, latest    577.6    577.6     +0.0  313.1    313.5     +0.4
-``smp_ready``      ``core_clk``  clock to output, earliest  482.4    482.0     -0.4  269.3    269.2     -0.1
-``dec_rx_valid``   ``core_clk``  setup                      -129.1   -129.0    +0.1  -106.2   -106.2    +0.0
-``dec_rx_valid``   ``core_clk``  hold                       224.6    224.6     +0.0  160.4    160.4     +0.0
-``dec_tx_valid``   ``core_clk``  clock to output, latest    505.6    506.0     +0.4  291.6    291.9     +0.3
-``dec_tx_valid``   ``core_clk``  clock to output, earliest  427.4    427.2     -0.2  251.5    251.4     -0.1
-``apb_psel``       ``pclk``      setup                      494.1    494.1     +0.0  223.6    223.6     +0.0
-``apb_psel``       ``pclk``      hold                       -6.4     -6.4      +0.0  8.7      8.7       +0.0
-``apb_prdata[0]``  ``pclk``      clock to output, latest    287.8    288.0     +0.2  147.1    147.2     +0.1
-``apb_prdata[0]``  ``pclk``      clock to output, earliest  240.5    240.4     -0.1  127.0    127.0     +0.0
-``irq``            ``pclk``      clock to output, latest    296.0    296.0     +0.0  150.4    150.5     +0.1
-``irq``            ``pclk``      clock to output, earliest  242.7    242.5     -0.2  129.6    129.6     +0.0
+``smp_valid``      ``core_clk``  setup                      -116.4   -116.4    +0.0  -104.8   -104.8    +0.0
+``smp_valid``      ``core_clk``  hold                       210.4    210.4     +0.0  158.0    158.0     +0.0
+``smp_ready``      ``core_clk``  clock to output, latest    577.1    577.6     +0.5  321.5    321.6     +0.1
+``smp_ready``      ``core_clk``  clock to output, earliest  483.6    483.3     -0.3  277.2    277.1     -0.1
+``dec_rx_valid``   ``core_clk``  setup                      -130.8   -130.8    +0.0  -114.6   -114.6    +0.0
+``dec_rx_valid``   ``core_clk``  hold                       227.4    227.4     +0.0  174.7    174.7     +0.0
+``dec_tx_valid``   ``core_clk``  clock to output, latest    500.8    501.1     +0.3  299.9    300.2     +0.3
+``dec_tx_valid``   ``core_clk``  clock to output, earliest  420.9    420.7     -0.2  257.3    257.2     -0.1
+``apb_psel``       ``pclk``      setup                      474.2    474.2     +0.0  211.5    211.5     +0.0
+``apb_psel``       ``pclk``      hold                       -34.4    -34.4     +0.0  -4.7     -4.7      +0.0
+``apb_prdata[0]``  ``pclk``      clock to output, latest    258.7    258.9     +0.2  133.0    133.1     +0.1
+``apb_prdata[0]``  ``pclk``      clock to output, earliest  214.4    214.3     -0.1  114.0    114.0     +0.0
+``irq``            ``pclk``      clock to output, latest    273.9    274.1     +0.2  138.7    138.7     +0.0
+``irq``            ``pclk``      clock to output, earliest  222.1    222.0     -0.1  118.5    118.4     -0.1
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 
 Times are in ps and count from the clock edge at the block's clock
@@ -458,8 +458,9 @@ given as the slow model's, and with one figure removed.
 10 Open items
 =============
 
-The whole sign-off of the layout that these views come from (run s5)
-gave SIGNOFF PASS, and no item of the project's own is open. The
+The whole sign-off of the layout that these views come from (run s7)
+gave SIGNOFF PASS, and no item of the project's own is open. The mean
+``core_clk`` arrival at FF is within its limit by 0.2 ps only. The
 sample writer's clock gate opens in the cycle of the first word, not
 one cycle before, because its request is the port capture register
 itself (block specification, 2.3).
@@ -493,3 +494,37 @@ A chip that holds the port budgets delivers each clock to the block's
 pin about one mean arrival ahead of its neighbours' registers
 (section 4.2), so the lower mean arrival of ``core_clk`` moves that
 point by about 14 ps at SS and 7 ps at FF.
+
+12 Changes in releases 1.2 and 1.2.1
+====================================
+
+Release 1.2 fixed the signal pins to release 1.1's places (2.1) and
+added 48 groups of spare cells for metal-only changes. Release 1.2.1
+changes the clock tree alone. Its function, ports, pins, outline,
+supply pins, layers and LEF abstract are those of release 1.2, and the
+LEF of release 1.2.1 is the one committed for release 1.2, byte for
+byte. The changes that reach the chip are listed in the following
+table.
+
+==============================  ==============================  ==============================
+Item                            Release 1.2                     Release 1.2.1
+==============================  ==============================  ==============================
+pins, LEF, outline              as release 1.1 (2.1)            as release 1.2
+mean ``core_clk`` arrival       358.8 ps at SS, 210.6 ps at FF  343.3 ps at SS, 211.8 ps at FF
+                                (s6)                            (s7)
+mean ``pclk`` arrival           89.0 ps at SS, 52.6 ps at FF    86.2 ps at SS, 53.1 ps at FF
+``core_clk`` latest clock       361.8 ps at SS, 218.2 ps at FF  347.7 ps at SS, 220.2 ps at FF
+tree path in the models
+``core_clk`` earliest clock     233.2 ps at SS, 142.1 ps at FF  227.9 ps at SS, 141.9 ps at FF
+tree path in the models
+``pclk`` latest clock tree      83.2 ps at SS, 50.6 ps at FF    79.4 ps at SS, 51.2 ps at FF
+path in the models
+==============================  ==============================  ==============================
+
+The models' clock tree paths are those of a rising clock at the
+smallest input slew of their tables, and each model holds the
+insertion delay of the tree as built in its release. The block's
+``core_clk`` insertion delay falls by about 14 ps at SS and rises by
+about 2 ps at FF, and a chip balanced to release 1.2's models moves
+the clock at the block's pin by as much (4.2). It needs no other
+change.

@@ -178,4 +178,12 @@ t3     dba4ac3  attempt 3, 100 um    +0.4      0.00      +8.5      0 / 0     0  
                 343.3 / 211.8 ps
 t3e    dba4ac3  t3 with the ECO's    +5.5      0.00      +8.5      0 / 0     0      not read    clock tree of release
                 5 ps setup margin                                                               1.2.1
+s7     9d6a7d0  whole sign-off of    +6.1      0.00      +7.1      0 / 0     0      23,827      clock tree back under
+                the release 1.2.1                                                               its arrival cap
+                layout from a clean
+                clone: PASS
+w8     d5414b4  power of s7's        n/a       n/a       n/a       n/a       n/a    23,827      clock tree back under
+                database on                                                                     its arrival cap
+                slow_decoder:
+                110.9 mW
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
