@@ -1559,3 +1559,20 @@ goals, ``bench_pass_cycles``, ``bench_codeword_cycles`` and
 ``die_area_um2``, come from the bench and size checks, which the subset
 leaves out, so they measured no figure and were reported as errors.
 They are left to the whole sign-off.
+
+In run m5 the timing and layout groups of the same configuration were
+run on the same ECO, at commit 91ba591, each at ``-j 2`` beside the
+release-bar run of release 1.2.1. Their results are given in the
+following table.
+
+==================================  =========================================
+Subset                              Result
+==================================  =========================================
+parasitics, slack, electrical,      PARTIAL, all four passed: setup +6.7 ps
+corners                             (``func``, SS), hold +7.1 ps (``func``,
+                                    FF), against +6.1 and +7.1 ps of the
+                                    base in run s7
+lvs, routing, drc                   lvs and routing passed; drc had not
+                                    ended after 57 minutes and was stopped,
+                                    so it has no verdict
+==================================  =========================================
