@@ -182,6 +182,9 @@ s7     9d6a7d0  whole sign-off of    +6.1      0.00      +7.1      0 / 0     0  
                 the release 1.2.1                                                               its arrival cap
                 layout from a clean
                 clone: PASS
+s7r    d5414b4  sign-off of s7 with  +6.1      0.00      +7.1      0 / 0     0      23,827      clock tree back under
+                the release bars:                                                               its arrival cap
+                PASS
 w8     d5414b4  power of s7's        n/a       n/a       n/a       n/a       n/a    23,827      clock tree back under
                 database on                                                                     its arrival cap
                 slow_decoder:

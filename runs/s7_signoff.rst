@@ -154,3 +154,20 @@ was not run on this release.
 
    PASS  power        4 of 4 items passed, 1364 s
    figures: power_mw=110.86
+
+5 Release bars
+==============
+
+Run s7r (``signoff run signoff/cpmd.toml --release -j 6``) was made on
+s7's build at commit d5414b4, after ``runs/signoff.csv`` from s7 was
+committed, and took 5,954 s. It printed the same check lines as s7,
+except that the record check now compared the figures:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 5923 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, antenna, levels, faults
