@@ -1573,6 +1573,6 @@ corners                             (``func``, SS), hold +7.1 ps (``func``,
                                     FF), against +6.1 and +7.1 ps of the
                                     base in run s7
 lvs, routing, drc                   lvs and routing passed; drc had not
-                                    ended after 57 minutes and was stopped,
+                                    ended after 67 minutes and was stopped,
                                     so it has no verdict
 ==================================  =========================================
