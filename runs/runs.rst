@@ -189,4 +189,7 @@ w8     d5414b4  power of s7's        n/a       n/a       n/a       n/a       n/a
                 database on                                                                     its arrival cap
                 slow_decoder:
                 110.9 mW
+c13    b11355b  CI on a clean clone  +4.5      0.00      +5.8      0 / 0     0      not read    clock tree back under
+                alone: pass in                                                                  its arrival cap
+                1,336 s
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================

@@ -22,7 +22,7 @@ s7     9d6a7d0  ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record THREADS=8``
                 from a clean clone, empty build and home folders
 s7r    d5414b4  ``signoff run signoff/cpmd.toml --release -j 6`` on s7's build
 w8     d5414b4  ``make power_slow_decoder`` on s7's build
-c13    d5414b4  ``.ci/run`` on a clean clone, alone on the machine
+c13    b11355b  ``.ci/run`` on a clean clone, alone on the machine
 =====  =======  ================================================================
 
 2 Whole sign-off
@@ -171,3 +171,16 @@ except that the record check now compared the figures:
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, antenna, levels, faults
+
+6 Continuous integration
+========================
+
+Run c13, ``.ci/run`` on a clean clone of b11355b (release 1.2.1 with
+the release 1.3 work merged) with an empty home folder, ran alone on
+the machine and passed (exit 0) after 1,336 s, within its 30-minute
+aim. Its CI gate passed every line, with setup +4.5 ps and hold
++5.8 ps on the ECO database at the flow's extraction, its equivalence
+run ended with exit 0 after 111 s, its last global-route round read 0
+and 0 in the engine bands, the patched copy of release 1.3 applied and
+passed its two ``STATUS`` runs in 10 s, and its pin check passed on the
+ECO DEF and the committed LEF.
