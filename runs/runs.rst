@@ -192,4 +192,13 @@ w8     d5414b4  power of s7's        n/a       n/a       n/a       n/a       n/a
 c13    b11355b  CI on a clean clone  +4.5      0.00      +5.8      0 / 0     0      not read    clock tree back under
                 alone: pass in                                                                  its arrival cap
                 1,336 s
+s8     8259c75  whole sign-off from  +6.1      0.00      +7.1      0 / 0     0      23,827      release 1.3: metal-only
+                a clean clone; base                                                             ECO on release 1.2.1,
+                is PASS                                                                         core reset in STATUS
+s8     8259c75  same make, metal-    +6.7      0.00      +7.1      n/a       0      23,827      release 1.3: metal-only
+                only ECO: PASS,                                                                 ECO on release 1.2.1,
+                frozen 15/15                                                                    core reset in STATUS
+s8r    8259c75  base of s8 with the  +6.1      0.00      +7.1      0 / 0     0      23,827      release 1.3: metal-only
+                release bars: PASS                                                              ECO on release 1.2.1,
+                                                                                                core reset in STATUS
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
