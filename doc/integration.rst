@@ -459,7 +459,9 @@ given as the slow model's, and with one figure removed.
 =============
 
 The whole sign-off of the layout that these views come from (run s7)
-gave SIGNOFF PASS, and no item of the project's own is open. The mean
+gave SIGNOFF PASS, and so did the whole sign-off of the same layout
+rebuilt in run s8 and of its release 1.3 ECO (section 13). No item of
+the project's own is open. The mean
 ``core_clk`` arrival at FF is within its limit by 0.2 ps only. The
 sample writer's clock gate opens in the cycle of the first word, not
 one cycle before, because its request is the port capture register
@@ -528,3 +530,101 @@ insertion delay of the tree as built in its release. The block's
 about 2 ps at FF, and a chip balanced to release 1.2's models moves
 the clock at the block's pin by as much (4.2). It needs no other
 change.
+
+13 Changes in release 1.3
+=========================
+
+Release 1.3 adds ``STATUS`` bit 3, core in reset (interface
+specification, 4.3), by a metal-only change of release 1.2.1's routed
+layout. Its cells, placement, pins, outline, supply mesh and clock tree
+are those of release 1.2.1, and only two spare cells of group ``c7r0``
+(one NOR2 and one AO21) are connected anew. The sign-off's frozen
+check compared the layout with release 1.2.1's final DEF in run s8.
+
+13.1 Masks
+----------
+
+The changed masks and the shapes that changed on each are given in the
+following table, as ``make check_metal_eco`` counted them in run s8
+(shapes added and removed over the 8 changed nets).
+
+==================  ===========  ==============================================
+Layer               Changed      Shapes added and removed
+==================  ===========  ==============================================
+M1                  yes          +7/-5, only V1 landings on the spare pins
+M2, M3, M4, M5      yes          +22/-14, +20/-2, +35/-3, +21/-0
+V1, V2, V3, V4      yes          +7/-5, +5/-0, +7/-1, +14/-0
+M6 to M9            no           none
+V5 to V8            no           none
+base layers         no           none (active, poly, implants and the rest)
+==================  ===========  ==============================================
+
+A chip that has taped out release 1.2.1 needs new masks for M1 to M5
+and V1 to V4 in the block's area, and keeps every other mask.
+
+13.2 Views
+----------
+
+The ECO's views are built by ``make eco_views`` into
+``build/cpmd/metal_eco/views`` and are listed in the following table.
+The Liberty models and the constraints are committed under
+``views/eco``, and the sign-off holds them equal to the built ones.
+
+====================  ==================================================
+File                  Release 1.3
+====================  ==================================================
+``cpmd.lef``          release 1.2.1's, byte for byte (``views/cpmd.lef``)
+``cpmd.gds``          the ECO's DEF streamed with the kit's cell layouts
+``cpmd.v``            the ECO's netlist, with the two spare cells joined
+``cpmd_rcmax.spef``   extraction of the ECO's layout, as release 1.2.1's
+``cpmd_rcmin.spef``   the same extraction, written again
+``cpmd_func.sdc``     equal in text to release 1.2.1's
+``cpmd_shift.sdc``    equal in text to release 1.2.1's
+``cpmd_slow.lib``     ``views/eco/cpmd_slow.lib``, differs as given below
+``cpmd_fast.lib``     ``views/eco/cpmd_fast.lib``, differs as given below
+====================  ==================================================
+
+The models change on the paths of the new function and slightly,
+through the load and coupling of the new wiring, elsewhere. The
+changes are given in the following table (implementation document,
+15.7), measured on the ECO of release 1.2.1's database in run m4; the
+sign-off of run s8 held the committed models equal to those built in
+s8.
+
+================================  ===============  ===============
+Pins and figure                   SS change        FF change
+================================  ===============  ===============
+``apb_paddr`` bits 4, 5, 10 and   +37.2 ps         +14.5 ps
+11, setup to ``pclk``
+``apb_paddr`` bits 2, 3 and 6     up to +0.56 ps   up to +0.19 ps
+to 9, setup to ``pclk``
+``apb_prdata`` bits 2 and 15,     +0.37, -0.15 ps  +0.14, -0.07 ps
+clock to output
+``pclk`` minimum period           +0.11 ps         +0.05 ps
+``core_rst_n``, ``scan_in`` bits  +0.003 to        +0.003 to
+2, 3 and 14, input capacitance    +0.012 fF        +0.012 fF
+other arcs                        below 0.1 ps     below 0.1 ps
+================================  ===============  ===============
+
+13.3 Function
+-------------
+
+``STATUS`` bit 3 reads 1 while the APB side sees the core in reset,
+with the timing window of the interface specification (4.3). Releases
+up to 1.2.1 read 0 in that bit. Nothing else that the chip sees
+changes: ports, port budgets, resets, scan chains and their lengths
+are those of release 1.2.1. The new logic lies on the read path of
+``apb_prdata[3]`` and is combinational, so the chain lengths and the
+chains' polarity are unchanged.
+
+13.4 Sign-off
+-------------
+
+Run s8, ``make signoff`` from a clean checkout of commit 8259c75,
+rebuilt release 1.2.1's layout byte for byte, signed it off, made the
+ECO and signed it off by its own configuration. Both gave SIGNOFF
+PASS. The ECO's figures that the chip sees are those of section 1
+except the following (``runs/s8_eco.rst``): worst setup +6.7 ps
+against +6.1 ps (the same ``dec_rx_data[32]`` path), hold +7.1 ps,
+mean clock arrivals within 0.01 ps of the base's, static drop 2.52%
+and power 190.6 mW on the workload, as in the base.
