@@ -294,9 +294,18 @@ sign-off, except that the record check compared the figures:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The ECO's release-bar run s8er and its ``slow_decoder`` power run w9
-were started at commit ecd2167 and are recorded in the following
-sections once they end.
+The ECO's release-bar run s8er was started at commit ecd2167 on s8's
+build, with run w9 beside it. Its verdict had not been printed when
+this record was first committed, and is added here when the run ends.
+
+Run w9 (``make power_slow_decoder_eco SIGNOFF_JOBS=2``) printed these
+lines. The ECO's power on the ``slow_decoder`` run is 110.9 mW, as the
+base's in run w8, against the 155 mW limit.
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1376 s
+   figures: power_mw=110.86
 
 7 Open items
 ============
