@@ -176,8 +176,9 @@ The plan of release 1.3 (metal-only ECO, core reset in ``STATUS``) had
 a review of its own, which also asked for release 1.2.1 ahead of it.
 Its cases are listed in the following table. The ECO's checks named
 here were run on release 1.2.1's database (runs m3 and m4 in the
-implementation document, 15), and the ECO's whole sign-off has not yet
-run.
+implementation document, 15), and again in the whole sign-off s8 of
+both configurations from a clean checkout, where each passed and the
+ECO's sign-off gave SIGNOFF PASS (Release 1.3 run record).
 
 ====  ==========================================  ========  ======================================  ============================
 No.   Failing case                                Severity  Fix                                     Covered by

@@ -1576,3 +1576,18 @@ lvs, routing, drc                   lvs and routing passed; drc had not
                                     ended after 67 minutes and was stopped,
                                     so it has no verdict
 ==================================  =========================================
+
+15.9 Whole sign-off
+-------------------
+
+Run s8, ``make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--record THREADS=8``
+from a clean checkout of commit 8259c75 with an empty build folder,
+rebuilt release 1.2.1's final DEF byte for byte, signed it off
+(SIGNOFF PASS, 29 passed), ran the ECO chain, whose every own check
+passed with the connections and shape counts of runs m3 and m4, and
+signed the ECO off by ``signoff/cpmd_eco.toml`` (SIGNOFF PASS, 30
+passed, frozen 15 of 15, goals 8 of 8). The groups that the subsets of
+15.8 left out, the bench, coverage, mutants, RTL, gate-level, power and
+DRC groups among them, passed in that run. Setup was +6.7 ps and hold
++7.1 ps. The record of the release gives the verdict lines and the
+worst paths beside the base's.
