@@ -201,6 +201,9 @@ s8     8259c75  same make, metal-    +6.7      0.00      +7.1      n/a       0  
 s8r    8259c75  base of s8 with the  +6.1      0.00      +7.1      0 / 0     0      23,827      release 1.3: metal-only
                 release bars: PASS                                                              ECO on release 1.2.1,
                                                                                                 core reset in STATUS
+s8er   ecd2167  ECO of s8 with the   +6.7      0.00      +7.1      n/a       0      23,827      release 1.3: metal-only
+                release bars: PASS                                                              ECO on release 1.2.1,
+                                                                                                core reset in STATUS
 w9     ecd2167  power of the ECO of  n/a       n/a       n/a       n/a       n/a    23,827      release 1.3: metal-only
                 s8 on slow_decoder:                                                             ECO on release 1.2.1,
                 110.9 mW                                                                        core reset in STATUS

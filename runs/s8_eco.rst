@@ -294,9 +294,21 @@ sign-off, except that the record check compared the figures:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS cpmd: 30 passed; not applicable: frozen, antenna, levels, faults
 
-The ECO's release-bar run s8er was started at commit ecd2167 on s8's
-build, with run w9 beside it. Its verdict had not been printed when
-this record was first committed, and is added here when the run ends.
+The ECO's release-bar run s8er (``signoff run signoff/cpmd_eco.toml
+--release -j 6``) ran on s8's build at commit ecd2167, after the ECO's
+figures from s8 were committed to ``runs/signoff.csv``, with run w9
+beside it, and took 6,160 s. It printed the check lines of s8's ECO
+sign-off, frozen 15 of 15 among them, except that the record check now
+compared the figures:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 6124 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cpmd_eco: 31 passed; not applicable: antenna, levels, faults
 
 Run w9 (``make power_slow_decoder_eco SIGNOFF_JOBS=2``) printed these
 lines. The ECO's power on the ``slow_decoder`` run is 110.9 mW, as the
