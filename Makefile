@@ -395,22 +395,11 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff check_final power_slow_decoder power_units
 signoff: final views check_final check_pins equiv scan_check scan_capture reset_check gate_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
-	$(MAKE) --no-print-directory signoff_eco
-
-# The release 1.3 metal ECO on the signed-off base: the patched copy,
-# its synthesis and bench, the ECO and its views, its own checks, and
-# its sign-off. A run of its own keeps the two in this order under -j.
-.PHONY: signoff_eco power_slow_decoder_eco
-signoff_eco: status_copy status_synth status_sim metal_eco eco_views eco_checks eco_check_pins
-	signoff run signoff/cpmd_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/eco
 
 # Power on the partial load, from a second configuration that differs
 # from the first only in its power workload, on the same database.
 power_slow_decoder:
 	signoff run signoff/cpmd_slow_decoder.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/slow_decoder
-
-power_slow_decoder_eco:
-	signoff run signoff/cpmd_eco_slow_decoder.toml --only power -j $(SIGNOFF_JOBS) --out build/signoff/eco_slow_decoder
 
 # Power of a finished power check, by unit, against the final DEF
 POWER_RUN ?= build/signoff/whole
@@ -428,8 +417,3 @@ include scripts/scan_shift/scan_check.mk
 include tools/reset_sim.mk
 include tools/mutant_proofs.mk
 include tools/gating.mk
-include tools/status.mk
-
-include flow/metal_eco.mk
-include flow/eco_views.mk
-include tools/eco_checks.mk

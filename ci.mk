@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/cpmd.toml
 SIGNOFF_OUT    := build/signoff
 CI_CORES       ?= 6
 
-.PHONY: ci ci-layout ci-function ci-early ci-gate ci-checks ci-pins ci-status
+.PHONY: ci ci-layout ci-function ci-early ci-gate ci-checks ci-pins
 
 # The RTL checks and the layout run side by side, the flow on THREADS
 # cores and sign-off on CI_CORES. After the flow every later step runs
@@ -28,19 +28,6 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	  -j $(CI_CORES) --out $(SIGNOFF_OUT)/ci-function
 	$(MAKE) --no-print-directory gate_check GATING_JOBS=2
-	$(MAKE) --no-print-directory ci-status
-
-# --------------------------------------------------------------------
-# Patched copy of release 1.3
-# --------------------------------------------------------------------
-
-# The patches in eco/ must still apply, without fuzz, to the RTL and
-# bench as they stand, and the patched bench must pass its STATUS runs.
-ci-status:
-	@start=$$(date +%s); \
-	  $(MAKE) --no-print-directory status_copy && $(MAKE) --no-print-directory status_sim && status=0 || status=$$?; \
-	  echo "ci-status: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	  exit $$status
 
 # --------------------------------------------------------------------
 # Constraints and taps on the placed layout

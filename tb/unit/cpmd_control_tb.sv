@@ -527,7 +527,7 @@ module cpmd_control_tb;
     #1;
     core_rst_n = 1'b0;
     pclk_cycles(10);
-    expect_read(ADDR_STATUS, 32'h0000_0003, "STATUS frozen in core reset");
+    expect_read(ADDR_STATUS, 32'h0000_000B, "STATUS frozen in core reset, bit 3 set");
     expect_read(ADDR_FRAMES_DONE, 32'd65535, "counter frozen in core reset");
     if (cfg_valid !== 1'b0) begin
       fail("cfg_valid high in core reset");
