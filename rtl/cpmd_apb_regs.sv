@@ -96,7 +96,10 @@ module cpmd_apb_regs (
   logic        write_wait;
   logic [3:0]  config_reg;
 
+  logic        snap_wait;
+
   logic [9:0]  index;
+  logic        held;
   logic        pending;
   logic        mapped;
   logic        config_write;
@@ -111,11 +114,14 @@ module cpmd_apb_regs (
   assign mapped       = index <= REG_WORDS_DROPPED;
   assign config_write = apb_pwrite & (index == REG_CONFIG);
 
-  // Every transfer completes without wait states except a CONFIG write
-  // to a core that is out of reset.
-  assign quick = pending & ~boot_wait & ~write_wait & ~(config_write & alive_sync);
+  // After a reset, transfers wait for the reset handover and for the
+  // first snapshot loaded after the reset. Then every transfer completes
+  // without wait states except a CONFIG write to a core that is out of
+  // reset.
+  assign held  = boot_wait | snap_wait;
+  assign quick = pending & ~held & ~write_wait & ~(config_write & alive_sync);
 
-  assign claim      = pending & config_write & alive_sync & ~boot_wait & ~write_wait
+  assign claim      = pending & config_write & alive_sync & ~held & ~write_wait
                     & (hand_state == HAND_IDLE);
   assign hand_start = (hand_state == HAND_IDLE) & alive_sync & (claim | need | ask_sync);
   assign hand_done  = (hand_state == HAND_REQ) & (cfg_ack_sync | ~alive_sync);
@@ -190,11 +196,31 @@ module cpmd_apb_regs (
   // ------------------------------------------------------------------
 
   logic             snap_take;
+  logic             snap_fresh;
   logic [5:0][15:0] count_copy;
   logic             status_link_up;
   logic             status_cfg_valid;
 
   assign snap_take = ~rst & snap_req_sync & ~snap_ack;
+
+  // A request that is up when the reset ends was loaded before it. Its
+  // events set IRQ_STATUS, but its counts and status are not read:
+  // snap_fresh rises once the request has been seen low after the reset,
+  // and snap_wait holds transfers until a fresh snapshot is taken, or
+  // while the core is in reset and loads none.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snap_fresh <= 1'b0;
+      snap_wait  <= 1'b1;
+    end else begin
+      if (!snap_req_sync) begin
+        snap_fresh <= 1'b1;
+      end
+      if ((snap_take && snap_fresh) || !alive_sync) begin
+        snap_wait <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -203,10 +229,12 @@ module cpmd_apb_regs (
       status_link_up   <= 1'b0;
       status_cfg_valid <= 1'b0;
     end else if (snap_take) begin
-      snap_ack         <= 1'b1;
-      count_copy       <= snap_count;
-      status_link_up   <= snap_link_up;
-      status_cfg_valid <= snap_cfg_valid;
+      snap_ack <= 1'b1;
+      if (snap_fresh) begin
+        count_copy       <= snap_count;
+        status_link_up   <= snap_link_up;
+        status_cfg_valid <= snap_cfg_valid;
+      end
     end else if (!snap_req_sync) begin
       snap_ack <= 1'b0;
     end
@@ -265,13 +293,16 @@ module cpmd_apb_regs (
     endcase
   end
 
+  // The port flops leave reset one pclk edge before the logic behind
+  // them, so their next values also hold them low while that logic is
+  // in reset.
   always_ff @(posedge clk) begin
     if (rst_ports) begin
       apb_pready <= 1'b0;
       irq        <= 1'b0;
     end else begin
-      apb_pready <= quick | write_done;
-      irq        <= |(irq_status_next & irq_enable_next);
+      apb_pready <= ~rst & (quick | write_done);
+      irq        <= ~rst & |(irq_status_next & irq_enable_next);
     end
   end
 

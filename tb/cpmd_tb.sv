@@ -28,6 +28,17 @@ module cpmd_tb;
   localparam int RESET_BIT_EARLY  = 2;
   localparam int RESET_BIT_LATE   = 3;
 
+  // pclk edges from the release edge R of an APB reset to the first
+  // edge that can raise apb_pready behind the reset handover. The logic
+  // reset is seen up to R + 2, the request rises at R + 3 at the
+  // earliest, and its acknowledge crosses two synchronizer stages.
+  localparam int HANDOVER_EDGES   = 6;
+
+  // Oldest snapshot that a read may return, in pclk cycles of 10 ns:
+  // the 10.6 of I 4.3 at the read's completion, plus half a cycle to the
+  // edge at which the bench takes the data and the core's capture lag.
+  localparam int SNAPSHOT_AGE     = 12;
+
   // Core cycles after an acknowledged configuration within which a
   // first pass may still have latched the previous limit
   localparam int LIMIT_SETTLE     = 700;
@@ -1224,6 +1235,8 @@ module cpmd_tb;
 
   bit apb_busy = 1'b0;
   int apb_after_reset = 0;
+  int apb_setup_edge  = 0;
+  int apb_ready_edge  = 0;
 
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error, output int waits);
@@ -1235,6 +1248,7 @@ module cpmd_tb;
     apb_pwrite  = write;
     apb_paddr   = address;
     apb_pwdata  = wdata;
+    apb_setup_edge = pclk_edges + 1;
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
@@ -1242,6 +1256,7 @@ module cpmd_tb;
       @(negedge pclk);
       waits++;
     end
+    apb_ready_edge = pclk_edges;
     if (waits >= APB_TIMEOUT)
       fail($sformatf("APB %s of 0x%03h: no apb_pready in %0d cycles", write ? "write" : "read", address, waits));
     rdata = apb_prdata;
@@ -2021,6 +2036,213 @@ module cpmd_tb;
     finish_checks();
   endtask
 
+  // APB reset alone, one edge long or with the snapshot checked after it
+  int  apb_release_edge = 0;
+  real snapshot_age_max = 0.0;
+
+  // What the APB side held is gone
+  function automatic void apb_reset_begin();
+    presetn      = 1'b0;
+    irq_expect   = '0;
+    irq_enable   = '0;
+    config_value = CONFIG_RESET;
+  endfunction
+
+  function automatic void apb_reset_end();
+    presetn          = 1'b1;
+    apb_release_edge = pclk_edges + 1;
+    limit_change_begin(LIMIT_MAX);
+    apb_after_reset  = 1;
+  endfunction
+
+  // presetn low at exactly one pclk edge A, high again from R = A + 1.
+  // A transfer that ends early leaves the previous handover running, so
+  // each pulse waits for it to end.
+  task automatic apb_reset_edge();
+    wait_pclk(30);
+    apb_reset_begin();
+    @(negedge pclk);
+    apb_reset_end();
+  endtask
+
+  // The first transfer after an APB reset completes behind the handover
+  function automatic void check_handover(input string name);
+    note($sformatf("%s decoded at R + %0d after an APB reset took %0d wait states",
+                   name, apb_setup_edge - apb_release_edge, apb_ready_edge - apb_setup_edge));
+    if (apb_ready_edge < apb_release_edge + HANDOVER_EDGES)
+      fail($sformatf("%s decoded at R + %0d completed at R + %0d, before the reset handover can end at R + %0d",
+                     name, apb_setup_edge - apb_release_edge, apb_ready_edge - apb_release_edge,
+                     HANDOVER_EDGES));
+  endfunction
+
+  // irq falls at A + 2 and stays low until an interrupt is enabled again
+  task automatic irq_edge_reset();
+    int fall_edge;
+    apb_reset_edge();
+    fall_edge = apb_release_edge + 1;
+    repeat (40) begin
+      @(negedge pclk);
+      if (pclk_edges < fall_edge && irq !== 1'b1)
+        fail($sformatf("irq %b at pclk edge A + %0d of a one-edge APB reset, before the third edge",
+                       irq, pclk_edges - fall_edge + 2));
+      else if (pclk_edges >= fall_edge && irq !== 1'b0)
+        fail($sformatf("irq %b at pclk edge A + %0d of a one-edge APB reset, after it fell at A + 2",
+                       irq, pclk_edges - fall_edge + 2));
+    end
+  endtask
+
+  // Core cycle of the given event of one counter, counted from 1
+  function automatic int event_cycle_of(input int index, input int number);
+    int seen;
+    seen = 0;
+    foreach (event_index[i])
+      if (event_index[i] == index) begin
+        seen++;
+        if (seen == number) return event_cycle[i];
+      end
+    return -1;
+  endfunction
+
+  // The age of a WORDS_DROPPED value runs from the first counted word
+  // that it leaves out to the falling edge at which the bench takes the
+  // read data, half a cycle after the edge that raised apb_pready.
+  function automatic void check_words_age(input logic [31:0] value, input string name);
+    int  missing;
+    real age;
+    if (int'(value) > count_total[CNT_WORDS]) begin
+      fail($sformatf("%s: WORDS_DROPPED read %0d, above the %0d words counted", name, value,
+                     count_total[CNT_WORDS]));
+      return;
+    end
+    missing = event_cycle_of(CNT_WORDS, int'(value) + 1);
+    age = (missing < 0) ? 0.0 : real'(cycle - missing) * func_period_ps / 10000.0;
+    if (age > snapshot_age_max) snapshot_age_max = age;
+    note($sformatf("%s: WORDS_DROPPED read %0d of %0d, snapshot %0.1f pclk cycles old",
+                   name, value, count_total[CNT_WORDS], age));
+    if (age > SNAPSHOT_AGE)
+      fail($sformatf("%s: WORDS_DROPPED read %0d, a snapshot %0.1f pclk cycles old, more than %0d",
+                     name, value, age, SNAPSHOT_AGE));
+  endfunction
+
+  // WORDS_DROPPED read in the first cycle after an APB reset of the
+  // given length, with a dropped stop report at event_at if above 0
+  task automatic words_after_reset(input int hold, input int event_at);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    string       name;
+    name = $sformatf("first read after a %0d-cycle APB reset", hold);
+    @(negedge pclk);
+    apb_reset_begin();
+    for (int i = 1; i <= hold; i++) begin
+      @(negedge pclk);
+      if (i == event_at) stop_flood = 1;
+    end
+    apb_reset_end();
+    apb_transfer(1'b0, REG_WORDS_DROPPED, '0, data, error, waits);
+    check_handover("WORDS_DROPPED read");
+    if (error !== 1'b0) fail($sformatf("%s: apb_pslverr %b", name, error));
+    check_words_age(data, name);
+
+    // later reads at other points of the snapshot cycle
+    for (int i = 1; i <= 3; i++) begin
+      wait_pclk(test_random.range(0, 9));
+      apb_read(REG_WORDS_DROPPED, data);
+      check_words_age(data, $sformatf("read %0d after a %0d-cycle APB reset", i + 1, hold));
+    end
+  endtask
+
+  // One-edge APB resets while a frame decodes
+  task automatic run_apb_reset_pulse();
+    logic [31:0] data;
+    int          waits;
+    cycle_limit = 60000;
+    start_run();
+
+    // STOP_DROP set and enabled, then one frame decoding
+    write_irq_enable(5'(1 << IRQ_STOP_DROP));
+    stop_flood = 1;
+    check_irq();
+    source_frames = 1;
+    source_on     = 1'b1;
+    wait_first_beat(0);
+
+    // irq through a one-edge reset
+    irq_edge_reset();
+    write_irq_enable(5'(1 << IRQ_STOP_DROP));
+    check_irq();
+
+    // writes decoded at R + 1
+    apb_reset_edge();
+    write_irq_enable(5'h1B);
+    check_handover("IRQ_ENABLE write");
+    apb_check(REG_IRQ_ENABLE, 32'h1B, '1, "IRQ_ENABLE written first after a one-edge APB reset");
+
+    apb_reset_edge();
+    write_config(5, waits);
+    check_handover("CONFIG write");
+    apb_check(REG_CONFIG, 5, '1, "CONFIG written first after a one-edge APB reset");
+
+    // reads decoded at R + 1 to R + 3
+    for (int setup = 1; setup <= 3; setup++) begin
+      apb_reset_edge();
+      wait_pclk(setup - 1);
+      apb_read(REG_ID, data);
+      check_handover("ID read");
+      if (data !== ID_VALUE)
+        fail($sformatf("ID read first after a one-edge APB reset: expected %h, read %h", ID_VALUE, data));
+    end
+
+    finish_checks();
+  endtask
+
+  // Counter and STATUS reads after APB resets of several lengths
+  task automatic run_apb_reset_snapshot();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    cycle_limit = 40000;
+    start_run();
+
+    // a word outside a frame in every core cycle
+    stray_left = 1000000;
+    wait_pclk(20);
+
+    words_after_reset(21, 0);
+    wait_pclk(20);
+    words_after_reset(60, 0);
+    wait_pclk(20);
+    words_after_reset(120, 0);
+    wait_pclk(20);
+
+    // a stop report dropped in mid-reset sets STOP_DROP after it
+    words_after_reset(200, 100);
+    check_irq();
+    write_irq_enable(5'(1 << IRQ_STOP_DROP));
+    check_irq();
+
+    // link down 20 cycles into a 120-cycle reset
+    @(negedge pclk);
+    apb_reset_begin();
+    wait_pclk(20);
+    peer_hold = 1'b1;
+    wait_pclk(100);
+    apb_reset_end();
+    apb_transfer(1'b0, REG_STATUS, '0, data, error, waits);
+    check_handover("STATUS read");
+    if (data[1:0] !== 2'b01 || error !== 1'b0)
+      fail($sformatf("STATUS read first after an APB reset, 100 pclk cycles after the link went down: bits 1:0 %b, expected 01, error %b",
+                     data[1:0], error));
+    peer_hold = 1'b0;
+    wait_link();
+    check_status(1'b1);
+
+    stray_left = 1;
+    while (stray_left > 0 && !abort_run) @(negedge core_clk);
+    note($sformatf("largest snapshot age after an APB reset: %0.1f pclk cycles", snapshot_age_max));
+    finish_checks();
+  endtask
+
   // Decoder-side link reset in mid-pass
   task automatic run_link_reset();
     int seq;
@@ -2256,19 +2478,21 @@ module cpmd_tb;
     note($sformatf("test %s, seed %0d, core_clk %0d ps", test_name, seed, func_period_ps));
 
     case (test_name)
-      "workload":     run_workload();
-      "early_stop":   run_early_stop();
-      "backpressure": run_backpressure();
-      "min_credit":   run_min_credit();
-      "cut_frame":    run_cut_frame();
-      "apb_config":   run_apb_config();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
-      "link_reset":   run_link_reset();
-      "slow_decoder": run_slow_decoder();
-      "slot_reuse":   run_slot_reuse();
-      "shift":        run_shift();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":           run_workload();
+      "early_stop":         run_early_stop();
+      "backpressure":       run_backpressure();
+      "min_credit":         run_min_credit();
+      "cut_frame":          run_cut_frame();
+      "apb_config":         run_apb_config();
+      "core_reset":         run_core_reset();
+      "apb_reset":          run_apb_reset();
+      "apb_reset_pulse":    run_apb_reset_pulse();
+      "apb_reset_snapshot": run_apb_reset_snapshot();
+      "link_reset":         run_link_reset();
+      "slow_decoder":       run_slow_decoder();
+      "slot_reuse":         run_slot_reuse();
+      "shift":              run_shift();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
   end
