@@ -350,7 +350,7 @@ proc reach {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} {
           lappend queue $out
