@@ -42,7 +42,7 @@ HOLD_UNCERTAINTY     := $(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
         timing timing_repair timing_cts timing_route timing_eco def picture doc_picture \
-        check check_floorplan check_vt check_pins versions clean
+        check check_floorplan check_vt check_pins check_band_overflow versions clean
 all: final check
 
 # --------------------------------------------------------------------
@@ -252,13 +252,17 @@ views_update: views
 # --------------------------------------------------------------------
 
 # The whole flow at full size through detailed routing, with its run
-# time and the figures that decide a run
+# time and the figures that decide a run. It fails also where the
+# engine-band check does.
 ci-flow:
 	@start=$$(date +%s); \
 	  $(MAKE) --no-print-directory eco && status=0 || status=$$?; \
 	  echo "ci-flow: exit $$status after $$(( $$(date +%s) - start )) s" | tee $(BUILD)/ci_flow.txt; \
 	  cat $(REPORTS)/band_overflow.txt 2>/dev/null | tee -a $(BUILD)/ci_flow.txt; \
+	  $(check_overflow) > $(BUILD)/band_overflow_check.txt 2>&1 && overflow=0 || overflow=1; \
+	  tee -a $(BUILD)/ci_flow.txt < $(BUILD)/band_overflow_check.txt; \
 	  grep -h "violation" $(REPORTS)/5_route_drc.rpt 2>/dev/null | wc -l | sed 's/^/ci-flow: router violations /' | tee -a $(BUILD)/ci_flow.txt; \
+	  if [ $$status -eq 0 ]; then status=$$overflow; fi; \
 	  exit $$status
 
 # --------------------------------------------------------------------
@@ -372,6 +376,15 @@ check_pin_files = python3 scripts/check_pins.py --plan $(PIN_PLAN) \
 check_pins: $(FINAL)/cpmd.def $(VIEWS)/cpmd.lef
 	$(call check_pin_files,$(FINAL)/cpmd.def,$(VIEWS)/cpmd.lef views/cpmd.lef)
 
+# Engine-band overflow of the last global-route round against the open
+# items. It reads what the global route stage wrote and builds nothing.
+BAND_OVERFLOW         ?= $(REPORTS)/band_overflow.txt
+BAND_OVERFLOW_PENDING ?= signoff/pending
+check_overflow = python3 scripts/check_band_overflow.py $(BAND_OVERFLOW) --pending $(BAND_OVERFLOW_PENDING)
+
+check_band_overflow:
+	$(check_overflow)
+
 versions: tool_versions
 
 clean:
@@ -393,7 +406,7 @@ SIGNOFF_JOBS ?= 2
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff check_final power_slow_decoder power_units
-signoff: final views check_final check_pins equiv scan_check scan_capture reset_check gate_check
+signoff: final views check_final check_pins check_band_overflow equiv scan_check scan_capture reset_check gate_check
 	signoff run signoff/cpmd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/whole
 
 # Power on the partial load, from a second configuration that differs

@@ -558,7 +558,8 @@ Target              Result
 ``timing_eco``      one mode and corner a session
 ``picture``         ``final.png`` of the routed block
 ``ci-flow``         the whole flow through the ECO stage, with its run
-                    time in ``ci_flow.txt``
+                    time in ``ci_flow.txt``, failing where the engine-band
+                    check fails (9.3)
 ``unit_picture``    the placement coloured by unit (4.5), and with
                     ``congestion_picture`` a congestion report's overflow
                     edges over it
@@ -811,9 +812,9 @@ the block is +6.1 ps, on ``dec_rx_data[32]``, and the least hold slack
 
 The global route runs on M2 to M7, clocks on M4 to M7, with the
 platform's 25% reduction of every layer's capacity. It writes a
-congestion report after every round of its repair of overflow. The
-stage then repairs slew, setup and hold on the global routes and
-routes the changed nets again.
+congestion report after each round of its repair of overflow that
+ends with overflow. The stage then repairs slew, setup and hold on the
+global routes and routes the changed nets again.
 
 A script of the project's own measures the overflow in each engine
 band and appends it to ``band_overflow.tsv`` in the flow's work
@@ -822,9 +823,10 @@ spans from the east side of the west sample memories to the west side
 of the east column, and the north and south bands meet midway between
 the two bands' memories. The script counts the overflow, in tracks
 over the router's allowed capacity, of the first round and of the last
-round, in each band and in the rest of the die. The first round shows
-where the placement crowds the wires, and the last round must be zero
-in both bands before detailed routing.
+round, in each band and in the rest of the die, and the overflow that
+the routed database holds at the end of the stage. The first round
+shows where the placement crowds the wires, and the last round must be
+zero in both bands before detailed routing (9.3).
 
 9.2 Engine-band overflow
 ------------------------
@@ -871,7 +873,89 @@ left, so the Makefile removes the reports of a build folder whenever
 the global route runs again, and the measurement never reads an older
 route's last round.
 
-9.3 Detailed route, antennas and fill
+9.3 Engine-band check
+---------------------
+
+The engine-band check (``make check_band_overflow``) reads
+``band_overflow.txt`` and ``signoff/pending``. It passes when the last
+round leaves no overflow in either band, or when the list holds the
+row ``engine_band_overflow`` and its reason gives the measured figure
+in the form "1 north, 0 south". It fails when a band is above 0
+without that row, or when the row gives another figure. It also fails
+when the list or ``band_overflow.txt`` is missing, when a line of
+``band_overflow.txt`` cannot be read or records a fault of the
+measurement, and when the file lacks a band's last-round or routed
+figure or the state of ``congestion.rpt``. ``make ci-flow`` runs the
+check after the flow and fails with it, and ``make signoff`` needs it.
+
+The router writes a report for each round that ends with overflow, and
+its final report only where overflow is left, so a missing final
+report can mean a clean last round or a lost file. The measurement
+therefore also counts, in the layout session, the overflow of every
+gcell edge that the routed database holds at the end of the stage,
+from the capacity and usage of each layer. These counts equal those of
+the router's report of the same route in every band and direction.
+The measurement lists each report as read, present or absent, with the
+reason, and records a fault where a report breaks a rule of the
+following table.
+
+=====================================  ===================================================
+Report                                 Rule
+=====================================  ===================================================
+``congestion-1.rpt`` up to the last    one for each round up to the last one found, with a
+round found                            report after every round in the settings
+``congestion.rpt``                     present only after round reports and equal to the
+                                       last of them, absent only where the routed
+                                       database and every later route of the stage show
+                                       no overflow
+``congestion_post_recover_power.rpt``  present exactly where the routed database holds
+                                       overflow, and equal to it
+every report that is read              opened, every line understood, at least one edge
+=====================================  ===================================================
+
+The check was seen to fail on the bad inputs of the following table.
+The global route stage was run alone on four threads, from one
+clock-tree database, as it stands and with its rounds cut to four
+(``-congestion_iterations 4``), which leaves 1 track in the north
+band. The other inputs are copies of these runs' reports, list and
+measurement with the change given, and the measurement was repeated on
+each run's routed database in a layout session of its own. Each line
+follows ``check_band_overflow:``.
+
+==========================================  ===================================================
+Input                                       Line
+==========================================  ===================================================
+as it stands, empty list                    PASS last round 0 north, 0 south
+four rounds, empty list                     FAIL last round 1 north, 0 south, and
+                                            signoff/pending has no row engine_band_overflow
+four rounds, row giving "1 north, 0 south"  PASS last round 1 north, 0 south, listed in
+                                            signoff/pending
+four rounds, row giving "2 north, 0 south"  FAIL last round 1 north, 0 south, but the row
+                                            engine_band_overflow gives 2 north, 0 south
+four rounds, ``congestion.rpt`` renamed     FAIL measurement: congestion.rpt is missing while
+                                            the routed database holds 1 track of overflow, so
+                                            the last round is not known
+four rounds, ``congestion-2.rpt`` removed   FAIL measurement: congestion-2.rpt is missing,
+                                            although round 4 left a report
+four rounds, ``congestion:1`` of            FAIL measurement: congestion-4.rpt has 2 lines not
+``congestion-4.rpt`` made                   understood, the first: comment: capacity:20
+``congestion:one``                          usage:21 congestion:one
+as it stands, final report of another       FAIL measurement: congestion.rpt differs from
+route added                                 round 4, so one of them is from another route
+as it stands, ``band_overflow.txt``         FAIL no measurement: No such file or directory:
+removed                                     build/cpmd/orfs/reports/asap7/cpmd/base/band_overflow.txt
+as it stands, a last-round figure           FAIL line 9 not understood: last south 0 - 0 0
+written as ``-``
+``band_overflow.txt`` of the earlier        FAIL no routed-database figure for the north and
+script                                      south bands
+==========================================  ===================================================
+
+A final report that is lost after a route whose repairs then clear all
+of its overflow still reads as a clean last round, because the files
+left behind are the same as after a clean one. A route whose repairs
+leave overflow after a clean last round fails as not known.
+
+9.4 Detailed route, antennas and fill
 -------------------------------------
 
 Detailed routing runs the stock stage on eight threads and repairs
@@ -880,7 +964,7 @@ then filled with ``FILLER`` and ``FILLERxp5`` cells of the three Vt
 flavours. Decap cells are left out, because placed after routing they
 can break the spacing to wires.
 
-9.4 Final report
+9.5 Final report
 ----------------
 
 The flow's final report writes ``6_final.odb``, its DEF and netlist,
