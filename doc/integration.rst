@@ -206,8 +206,15 @@ block's own clock tree, whose insertion delay lies inside the block.
 Clock         ``func``    ``shift``    Domain
 ============  ==========  ===========  ======================================
 ``core_clk``  741 ps      10 ns        sample writer, engines, decoder links
-``pclk``      10 ns       10 ns        APB registers, interrupt
+``pclk``      10 ns, at   10 ns        APB registers, interrupt
+              most 11 ns
 ============  ==========  ===========  ======================================
+
+The ``pclk`` period must not exceed 11 ns with ``core_clk`` at 741 ps,
+since the status crossing after a core reset holds only while two
+``pclk`` periods are shorter than 33 ``core_clk`` periods (the
+specification, 2). ``pclk`` may be faster than ``core_clk``, but the
+block is timed at 10 ns only.
 
 Both clocks carry 22 ps of setup and 8 ps of hold uncertainty, and the
 block was closed with 5% early and late derates on cells and nets and
@@ -266,7 +273,8 @@ block and need nothing from the chip.
 
 A reset of one domain alone never resets the other. Only control
 registers have a reset, and the port output flops are cleared in the
-first cycle after the synchronizer. The behaviour at the ports is
+first cycle after the synchronizer and stay low until the rest of the
+domain has left reset. The behaviour at the ports is
 given in the following table.
 
 ==============================  ==============================================
@@ -294,7 +302,11 @@ APB reset asserted              ``apb_pready`` and ``irq`` fall at the third
                                 holds.
 APB reset released              ``apb_pready`` stays low until the block's
                                 reset configuration has been handed to the
-                                core, so no transfer completes before that.
+                                core and a status snapshot loaded after the
+                                reset has arrived, so no transfer completes
+                                before that. The first transfer takes at
+                                most 11 wait states, or 18 for a
+                                ``CONFIG`` write (interface 4.3).
 ==============================  ==============================================
 
 With ``test_mode`` high, each reset port bypasses its synchronizer and

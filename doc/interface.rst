@@ -125,9 +125,10 @@ Each direction is credit based. A sender holds one credit for each free
 entry that the receiver has announced, spends one for each beat, and
 sends only while it holds a credit. The decoder pulses
 ``dec_tx_credit`` once a free entry; the detector pulses
-``dec_rx_credit`` once a free entry. The detector announces 8 entries.
-Its receiver decides every beat one cycle after capture and never
-waits, so it needs no queue behind the credits, and it returns one
+``dec_rx_credit`` once a free entry. The decoder announces at most
+2,047 entries, since the detector counts its credits in 11 bits. The
+detector announces 8 entries. Its receiver decides every beat one
+cycle after capture and never waits, so it needs no queue behind the credits, and it returns one
 credit for each beat decided. A credit pulse is one cycle high
 for each entry.
 
@@ -140,13 +141,20 @@ and has its configuration. The link is up while ``dec_link_up`` and
 credits and drop what they have queued, and the detector ignores
 ``dec_tx_credit``, ``dec_rx_valid`` and ``dec_stop_valid``.
 ``dec_peer_up`` is captured in a flop at the east edge, so once low it
-must stay low for at least two cycles. The detector sees the link up
-from the second cycle after ``dec_peer_up`` rises.
+must stay low for at least two cycles. The detector takes
+``dec_tx_credit``, ``dec_rx_valid`` and ``dec_stop_valid`` in every
+cycle in which ``dec_link_up`` and ``dec_peer_up`` are both high,
+including the first cycle in which ``dec_peer_up`` is high. When
+``dec_peer_up`` falls, a beat or stop report presented in the last
+cycle in which it was high is ignored, and one presented in the cycle
+before that is taken.
 
 When the link goes down the detector aborts every frame in a decoding
 slot. The running pass is stopped, the engines, the exchange stages and
 the output FIFO are flushed, and both decoding slots and their sample
-slots are released. ``FRAMES_ABORTED`` counts the frames. No
+slots are released. ``FRAMES_ABORTED`` counts the frames. A core reset, which also takes
+``dec_link_up`` low, discards its frames without counting them in
+``FRAMES_ABORTED`` or setting ``IRQ_STATUS.ABORT``. No
 ``dec_tx_valid`` is raised after the link comes back until the flush
 is done, and the next beat sent belongs to a frame's first pass. When
 the link comes up the detector pulses ``dec_rx_credit`` once for each
@@ -165,12 +173,19 @@ longer needs that slot's data. A slot is reused only after its answer.
   beats of one a-priori word (addresses ``2m`` and ``2m+1``) come back
   to back, even address first, because the a-priori memory has no
   write mask. Idle cycles may separate the two beats of a pair, but any
-  other beat between them drops both. A reply beat is accepted only while its slot waits for
-  the answer to a pass that is not final. Any other reply beat, and the
-  odd beat that does not follow its even beat, is dropped and counted
-  in ``BEATS_DROPPED``.
-- A stop report is accepted only while its slot waits for its answer
-  and no reply beat of that answer has arrived. Any other stop is
+  other beat between them drops the waiting even beat. That other beat
+  is then taken or dropped by these rules on its own, and a valid even
+  beat opens a new pair. A reply beat is accepted only while its slot
+  waits for the answer to a pass that is not final. Any other reply
+  beat, and the odd beat that does not follow its even beat, is dropped
+  and counted in ``BEATS_DROPPED``. A dropped reply beat for a slot
+  whose pass was final is no beat of that slot's answer, so a stop
+  report after it is still accepted.
+- A slot waits for its answer from the cycle after its pass's last
+  beat until the answer is taken. A stop report is accepted only while
+  its slot waits for its answer and no reply beat of that answer has
+  arrived, so a stop that arrives before the pass's last beat is
+  dropped. Any other stop is
   dropped and counted in ``STOPS_DROPPED``. An accepted stop ends the
   frame.
 - The decoder never sends a reply beat for a slot before that slot's
@@ -183,8 +198,10 @@ next pass.
 3.5 Frames and passes
 ---------------------
 
-A frame takes a decoding slot when a slot is free, oldest complete
-frame first. At its first pass the slot latches the iteration limit. A
+A frame takes a decoding slot when a slot is free and the link is up,
+oldest complete frame first. No frame takes a slot while the link is
+down. A complete frame takes a free slot at the third ``core_clk`` edge
+after the edge that takes its last word, if the link is up then. At its first pass the slot latches the iteration limit. A
 pass is final when the frame's pass count reaches at least its latched
 limit. A frame ends with the stop report of any pass. ``FRAMES_DONE``
 counts frames ended by a stop report and sets ``IRQ_STATUS.DONE``.
@@ -204,11 +221,12 @@ the next oldest starts, whichever slots they take.
 The control port is APB with a 12-bit byte address. Registers are 32
 bits wide at word addresses; ``apb_paddr[1:0]`` is ignored. A transfer
 is decoded in its setup phase, which an APB requester always follows
-with an access phase, so ``apb_penable`` is not read. Write data above
-bit 4 are ignored, since no field lies there. A transfer
-completes without wait states, except a write to ``CONFIG``, which
-holds ``apb_pready`` low until the core has acknowledged the new
-configuration. An address that is not in the table below completes with
+with an access phase, so ``apb_penable`` is not read. Bits outside the
+fields of 4.2 read 0 and ignore writes. A transfer completes without
+wait states, except a write to ``CONFIG``, which holds ``apb_pready``
+low until the core has acknowledged the new configuration, and the
+transfers after an APB reset, which wait for the reset handover and
+the first status snapshot (4.3). An address that is not in the table below completes with
 ``apb_pslverr`` high, reads 0 and writes nothing. A write to a
 read-only register completes without an error and changes nothing.
 
@@ -240,9 +258,15 @@ Offset   Name                 Access  Reset         Fields
 =======  ===================  ======  ============  =================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is set whose bit in
-``IRQ_ENABLE`` is set. A core event sets its ``IRQ_STATUS`` bit within
-about 10 ``pclk`` cycles. A write of 1 clears a bit; an event in the
-same cycle wins over the clear.
+``IRQ_ENABLE`` is set. Each ``IRQ_STATUS`` bit is set by every event
+that the counter of the same meaning counts: ``DONE`` with
+``FRAMES_DONE``, ``CUT`` with ``FRAMES_CUT``, ``STOP_DROP`` with
+``STOPS_DROPPED``, ``BEAT_DROP`` with ``BEATS_DROPPED`` and ``ABORT``
+with ``FRAMES_ABORTED``. ``WORDS_DROPPED`` has no bit. A core event
+sets its bit within the snapshot bound of 4.3, and an event that comes
+while the APB side is in reset sets its bit after the reset ends. A
+write of 1 clears a bit; an event in the same cycle wins over the
+clear.
 
 4.3 Configuration handover
 --------------------------
@@ -286,8 +310,9 @@ E >= R + 3                 0
 
 The core side takes 3 to 5 ``core_clk`` periods from the port to the
 core-alive flop, the fifth where its first synchronizer stage resolves
-late, so the table holds for every ``pclk`` period of at least five
-``core_clk`` periods. The ``func`` clocks (10 ns and 741 ps) give 13.5.
+late, so the table holds for every ``pclk`` period from five
+``core_clk`` periods up to the longest period that the specification
+allows (2). The ``func`` clocks (10 ns and 741 ps) give 13.5.
 For a shorter ``pclk`` period Tp with a ``core_clk`` period Tc, a read
 shows the old value up to edge A + 1 + floor(3 Tc / Tp) and the new one
 from edge A + 3 + floor(5 Tc / Tp), and the same holds from R.
@@ -332,7 +357,30 @@ which the second handover would start       its own value, in place of the
 
 Status and counters return to the ``pclk`` domain by the same kind of
 handshake, as a snapshot taken in the core. A read returns the last
-snapshot, which is at most about 10 ``pclk`` cycles old.
+snapshot. With a ``pclk`` period Tp and a ``core_clk`` period Tc, that
+snapshot is at most max(7 Tp + 38 Tc, 10 Tp + 8 Tc) old when the read
+completes, 10.6 ``pclk`` cycles with the ``func`` clocks, and a core
+event sets its ``IRQ_STATUS`` bit within the same bound. A synchronizer
+whose first stage resolves late adds one period of its own clock. After
+an APB reset, the snapshot that the core loaded before the reset ended
+sets its ``IRQ_STATUS`` bits but is not read, and transfers wait until
+a snapshot loaded after the reset has arrived, unless the APB side
+sees the core in reset.
+
+The wait states of a transfer with the ``func`` clocks and the core out
+of reset are given in the following table.
+
+==============================================  ===========
+Transfer                                        Wait states
+==============================================  ===========
+``CONFIG`` write, no handover running           4
+``CONFIG`` write behind a running handover      at most 11
+first transfer after an APB reset, other than   at most 11
+a ``CONFIG`` write
+``CONFIG`` write as the first transfer after    at most 18
+an APB reset
+any other transfer                              0
+==============================================  ===========
 
 5 Requests that meet
 ====================
@@ -362,7 +410,9 @@ core reset while a handover's request is up      the handover ends when the APB
                                                  side sees the reset and is made
                                                  again once it sees the core out of
                                                  reset (4.3)
-core reset in mid-transfer                       outputs fall at the first edge; the
+core reset in mid-transfer                       outputs fall at the third
+                                                 ``core_clk`` edge after
+                                                 ``core_rst_n`` falls; the
                                                  transfer in progress is lost
 APB reset in mid-transfer                        the transfer is abandoned,
                                                  ``apb_pready`` stays low

@@ -52,13 +52,26 @@ Name              Kind                                        Value
 ``core_clk``      clock port                                  741 ps in
                                                               ``func``, 10 ns
                                                               in ``shift``
-``pclk``          clock port, asynchronous to ``core_clk``    10 ns
+``pclk``          clock port, asynchronous to ``core_clk``    10 ns, at most
+                                                              11 ns; may be
+                                                              faster than
+                                                              ``core_clk``
 ``core_rst_n``    reset port, active low                      see 2.2
 ``presetn``       reset port, active low                      see 2.2
 ``func``          mode, ``test_mode`` = 0, ``scan_en`` = 0
 ``shift``         mode, ``test_mode`` = 1, ``scan_en`` = 1    both clocks
                                                               10 ns
 ================  ==========================================  ===============
+
+The longest ``pclk`` period follows from a core reset. The core loads
+its next status snapshot 33 ``core_clk`` cycles after the reset dropped
+its request, and the APB side can still take the old request up to two
+``pclk`` edges after it fell, so two ``pclk`` periods must be shorter
+than 33 ``core_clk`` periods (12.2 ns at 741 ps). The 11 ns limit keeps
+a margin. Every crossing is a handshake through two-flop synchronizers,
+so a ``pclk`` faster than ``core_clk`` changes only the counts of
+``pclk`` cycles in the interface document (4.3). The block is timed at
+a ``pclk`` period of 10 ns only.
 
 2.1 Timing targets
 ------------------
@@ -102,7 +115,8 @@ synchronous reset to control registers only. It is applied in two
 steps. In the first cycle of reset the port output flops
 (``smp_ready``, ``dec_link_up``, ``dec_tx_valid``, ``dec_rx_credit``,
 ``apb_pready``, ``irq``) are cleared. The rest of the control logic is
-reset from the following cycle, through a pipelined reset. Datapath
+reset from the following cycle, through a pipelined reset, and the
+output flops stay low until it has left reset. Datapath
 registers have no reset. Every clock gate is held open while its
 domain is in reset, so that gated control registers see their reset.
 
@@ -141,8 +155,11 @@ APB reset released              The control unit hands its whole reset
                                 configuration to the core, which applies
                                 it to each frame from that frame's next
                                 first pass. ``apb_pready`` stays low until
-                                that handover is acknowledged, so that no
-                                APB transfer completes before it.
+                                that handover is acknowledged and a status
+                                snapshot loaded after the reset has
+                                arrived, so that no APB transfer completes
+                                before them and no read returns a count
+                                from before the reset.
 ==============================  ==========================================
 
 2.3 Clock gating and test
