@@ -81,8 +81,6 @@
       "+test=apb_config",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=apb_reset_pulse",
-      "+test=apb_reset_snapshot",
       "+test=link_reset",
       "+test=slow_decoder",
       "+test=slot_reuse",

@@ -214,94 +214,94 @@ time scale.
 2 Runs
 ======
 
-The fourteen runs are listed in the following table. Every run also
+The twelve runs are listed in the following table. Every run also
 carries the checks of 1.4, and ends by draining the block (no new
 frames, every open frame stopped at its next answer) and checking every
 counter and ``IRQ_STATUS`` exactly.
 
-==================  =============================================  ==========================================  ===========
-Run                 Drives                                         Checks                                      Requirement
-==================  =============================================  ==========================================  ===========
-workload            frames back to back on four channels, limit    ``FIGURE pass_cycles``, the longest         S 5.3, S 5.4,
-                    12, no early stop, answers at once             interval between the last beats of two      S 9
-                                                                   passes after the fourth pass, and
-                                                                   ``FIGURE codeword_cycles``, the mean
-                                                                   interval between final stop reports 3
-                                                                   to 7, both up to the seventh codeword
-early_stop          stale stops and a stray beat before any        stops and reply beats judged as the         I 3.4, I 5
-                    frame, limit 4: stop after pass 1, broken      answer rules say, 6 stops and 6 beats
-                    pair, stop after pass 2, race, late stop,      dropped by plan, frame 2 runs 4 passes,
-                    orphan, stale stop and beat in mid-pass,       ``STOPS_DROPPED``, ``BEATS_DROPPED``,
-                    double stop, then limit 1, then limit 6        ``FRAMES_DONE``, interrupt bits and their
-                    with early stop on hard decisions              clear
-backpressure        limit 3, 60% free chance, 4% withhold          data and tags beat for beat, credit         I 2, I 3.2,
-                    chance, receive credits delayed up to 12       counts, ``smp_ready`` around the pauses     I 3.4
-                    cycles, 20% idle sample cycles, a 3-cycle
-                    pause before the last word of frames 2 to
-                    7, turnaround 0 to 150, 15% idle cycles
-                    inside reply pairs, interleaved replies
-min_credit          N = 1, limit 2                                 data, one beat a credit                     I 3.2
-cut_frame           cuts at words 1,000, 2,047 and 1, 5 and 3      ``FRAMES_CUT`` 3, ``WORDS_DROPPED`` 8,      I 2
-                    words outside a frame, zero amplitude, set     ``IRQ_STATUS.CUT`` and ``irq``, the next
-                    reserved bit, 10% idle cycles, limit 2, then   frames decode, ``smp_ready`` high after
-                    from empty slots limit 12, the first frame     the fourth cut while two frames are
-                    stopped after pass 4 and the third cut at      held, ``FRAMES_CUT`` 4
-                    word 1,500 once the first has ended
-apb_config          reset values, unmapped reads and writes,       read values, ``apb_pslverr``, running       I 3.5, I 4
-                    ``paddr[1:0]``, writes to read-only            frames keep their limit, the next takes
-                    registers, ``IRQ_ENABLE``, 65,540 stop         the new one, 0 runs as 1 and 15 as 12,
-                    reports before any frame, limit changes        live counter and ``STATUS`` reads,
-                    4, 2, 6, then 2 below a running count, 0,      ``STOPS_DROPPED`` saturated at 65,535
-                    15 and 3, in mid-frame
-core_reset          core reset at a random phase in mid-pass and   outputs low by the third edge, APB          S 2.2, I 4.3,
-                    again in mid-reply, a sample word and a        registers kept, counters 0 after the        I 5
-                    ``CONFIG`` write in the first cycle after      release, tags restart at 0, the written
-                    each release, then, drained, a core reset      limit reaches the next frame, ``STATUS``
-                    that cuts a ``CONFIG`` write's handover        bit 2 high in the first read after the
-                    short and ends while its request still         cut write, the next ``CONFIG`` write
-                    reaches the core, a ``STATUS`` read and a      exactly 4 wait states longer than a lone
-                    ``CONFIG`` write, limit 2                      one, each failing with ``$error``
-apb_reset           start with ``presetn`` held 300 cycles         ``smp_ready`` and ``dec_link_up`` low       S 2.2, I 4.3,
-                    after the core release, then APB resets at     while the core has no configuration,        I 5
-                    a random phase in mid-frame, a transfer        ``apb_pready`` and ``irq`` low by the
-                    in reset, an ID read and later a               third edge, no transfer completes in
-                    ``CONFIG`` write in the first cycle after      reset, running frames keep limit 3, the
-                    release                                        next frame runs 12, the write completes
-                                                                   after the handover and its limit reaches
-                                                                   the next frame
-apb_reset_pulse     one frame decoding with ``STOP_DROP`` set and  ``irq`` low from A + 2 until an interrupt   S 2.2,
-                    enabled, ``presetn`` low at exactly one        is enabled again, no transfer completes     I 4.2, I 4.3
-                    ``pclk`` edge A, then after such pulses an     before edge R + 6, the written values read
-                    ``IRQ_ENABLE`` write of 0x1B and a ``CONFIG``  back
-                    write decoded at R + 1, and ID reads decoded
-                    at R + 1 to R + 3
-apb_reset_snapshot  a sample word outside a frame in every core    every ``WORDS_DROPPED`` value at most 12    I 4.2,
-                    cycle, APB resets of 21, 60, 120 and 200       ``pclk`` cycles old, ``STOP_DROP`` set      I 4.3
-                    cycles with a ``WORDS_DROPPED`` read in the    after the reset, the first ``STATUS`` read
-                    first cycle after each, a stop report dropped  shows the link down
-                    in mid-reset, ``dec_peer_up`` low 20 cycles
-                    into a 120-cycle APB reset
-link_reset          ``dec_peer_up`` low for 20 cycles at beat      ``FRAMES_ABORTED`` 6, no beat of an         I 3.3,
-                    200 of a pass (the other slot mid-reply),      aborted frame, the next beat a first pass   I 3.5
-                    then at beat 100 while the other slot holds    of a waiting frame, credits restart,
-                    its final stop, then at beat 300 until two     input ignored while down, the three
-                    complete frames wait, with credit pulses, a    frames start oldest first
-                    stop and a reply beat while down, then from
-                    empty slots down until three frames are
-                    complete
-slow_decoder        replies 650 to 1,400 cycles after the last     slots wait for their answers, data exact    I 3.4
-                    beat, final stops up to 800, 10% idle
-                    cycles inside reply pairs, interleaved
-                    replies, limit 3
-slot_reuse          final stop of frame 0 held 6,000 cycles,       no beat on the held slot, at least two      I 3.4
-                    a reply beat for that slot meanwhile, limit 2  other frames end first, one beat dropped
-shift               ``test_mode`` and ``scan_en`` high with both   no handshake output unknown during shift,   S 2, S 2.2,
-                    clocks at 10 ns and the resets asserted for    ``smp_ready`` and ``dec_link_up`` high      S 2.3
-                    40 cycles, then ``scan_en`` low and both       within 400 cycles of the release in test
-                    resets released in test mode, the core         mode and low one edge into its reset,
-                    reset asserted again, then func and a reset    frames decode after the return to
-                                                                   ``func``
-==================  =============================================  ==========================================  ===========
+=============  =============================================  ==========================================  ===========
+Run            Drives                                         Checks                                      Requirement
+=============  =============================================  ==========================================  ===========
+workload       frames back to back on four channels, limit    ``FIGURE pass_cycles``, the longest         S 5.3, S 5.4,
+               12, no early stop, answers at once             interval between the last beats of two      S 9
+                                                              passes after the fourth pass, and
+                                                              ``FIGURE codeword_cycles``, the mean
+                                                              interval between final stop reports 3
+                                                              to 7, both up to the seventh codeword
+early_stop     stale stops and a stray beat before any        stops and reply beats judged as the         I 3.4, I 5
+               frame, limit 4: stop after pass 1, broken      answer rules say, 6 stops and 6 beats
+               pair, stop after pass 2, race, late stop,      dropped by plan, frame 2 runs 4 passes,
+               orphan, stale stop and beat in mid-pass,       ``STOPS_DROPPED``, ``BEATS_DROPPED``,
+               double stop, then limit 1, then limit 6        ``FRAMES_DONE``, interrupt bits and their
+               with early stop on hard decisions              clear
+backpressure   limit 3, 60% free chance, 4% withhold          data and tags beat for beat, credit         I 2, I 3.2,
+               chance, receive credits delayed up to 12       counts, ``smp_ready`` around the pauses     I 3.4
+               cycles, 20% idle sample cycles, a 3-cycle
+               pause before the last word of frames 2 to
+               7, turnaround 0 to 150, 15% idle cycles
+               inside reply pairs, interleaved replies
+min_credit     N = 1, limit 2                                 data, one beat a credit                     I 3.2
+cut_frame      cuts at words 1,000, 2,047 and 1, 5 and 3      ``FRAMES_CUT`` 3, ``WORDS_DROPPED`` 8,      I 2
+               words outside a frame, zero amplitude, set     ``IRQ_STATUS.CUT`` and ``irq``, the next
+               reserved bit, 10% idle cycles, limit 2, then   frames decode, ``smp_ready`` high after
+               from empty slots limit 12, the first frame     the fourth cut while two frames are
+               stopped after pass 4 and the third cut at      held, ``FRAMES_CUT`` 4
+               word 1,500 once the first has ended
+apb_config     reset values, unmapped reads and writes,       read values, ``apb_pslverr``, running       I 3.5, I 4
+               ``paddr[1:0]``, writes to read-only            frames keep their limit, the next takes
+               registers, ``IRQ_ENABLE``, 65,540 stop         the new one, 0 runs as 1 and 15 as 12,
+               reports before any frame, limit changes        live counter and ``STATUS`` reads,
+               4, 2, 6, then 2 below a running count, 0,      ``STOPS_DROPPED`` saturated at 65,535
+               15 and 3, in mid-frame
+core_reset     core reset at a random phase in mid-pass and   outputs low by the third edge, APB          S 2.2, I 4.3,
+               again in mid-reply, a sample word and a        registers kept, counters 0 after the        I 5
+               ``CONFIG`` write in the first cycle after      release, tags restart at 0, the written
+               each release, then, drained, a core reset      limit reaches the next frame, ``STATUS``
+               that cuts a ``CONFIG`` write's handover        bit 2 high in the first read after the
+               short and ends while its request still         cut write, the next ``CONFIG`` write
+               reaches the core, a ``STATUS`` read and a      exactly 4 wait states longer than a lone
+               ``CONFIG`` write, limit 2                      one, each failing with ``$error``
+apb_reset      start with ``presetn`` held 300 cycles         ``smp_ready`` and ``dec_link_up`` low       S 2.2, I 4.3,
+               after the core release, then APB resets at     while the core has no configuration,        I 5
+               a random phase in mid-frame, a transfer        ``apb_pready`` and ``irq`` low by the
+               in reset, an ID read and later a               third edge, no transfer completes in
+               ``CONFIG`` write in the first cycle after      reset, running frames keep limit 3, the
+               release                                        next frame runs 12, the write completes
+                                                              after the handover and its limit reaches
+                                                              the next frame
+               then, drained, one frame decoding with         ``irq`` low from A + 2 until an interrupt   I 4.2
+               ``STOP_DROP`` set and enabled, ``presetn``     is enabled again, no transfer completes
+               low at exactly one ``pclk`` edge A, then       before edge R + 6, the written values read
+               after such pulses an ``IRQ_ENABLE`` write of   back, every ``WORDS_DROPPED`` value at
+               0x1B and a ``CONFIG`` write decoded at R + 1,  most 12 ``pclk`` cycles old, ``STOP_DROP``
+               and ID reads decoded at R + 1 to R + 3, then   set after the reset, the first ``STATUS``
+               a sample word outside a frame in every core    read shows the link down
+               cycle, APB resets of 21, 60, 120 and 200
+               cycles with a ``WORDS_DROPPED`` read in the
+               first cycle after each, a stop report dropped
+               in mid-reset, and ``dec_peer_up`` low 20
+               cycles into a 120-cycle APB reset
+link_reset     ``dec_peer_up`` low for 20 cycles at beat      ``FRAMES_ABORTED`` 6, no beat of an         I 3.3,
+               200 of a pass (the other slot mid-reply),      aborted frame, the next beat a first pass   I 3.5
+               then at beat 100 while the other slot holds    of a waiting frame, credits restart,
+               its final stop, then at beat 300 until two     input ignored while down, the three
+               complete frames wait, with credit pulses, a    frames start oldest first
+               stop and a reply beat while down, then from
+               empty slots down until three frames are
+               complete
+slow_decoder   replies 650 to 1,400 cycles after the last     slots wait for their answers, data exact    I 3.4
+               beat, final stops up to 800, 10% idle
+               cycles inside reply pairs, interleaved
+               replies, limit 3
+slot_reuse     final stop of frame 0 held 6,000 cycles,       no beat on the held slot, at least two      I 3.4
+               a reply beat for that slot meanwhile, limit 2  other frames end first, one beat dropped
+shift          ``test_mode`` and ``scan_en`` high with both   no handshake output unknown during shift,   S 2, S 2.2,
+               clocks at 10 ns and the resets asserted for    ``smp_ready`` and ``dec_link_up`` high      S 2.3
+               40 cycles, then ``scan_en`` low and both       within 400 cycles of the release in test
+               resets released in test mode, the core         mode and low one edge into its reset,
+               reset asserted again, then func and a reset    frames decode after the return to
+                                                              ``func``
+=============  =============================================  ==========================================  ===========
 
 The cut handover of the core_reset run is timed from the ``pclk``
 falling edge ahead of the write's setup phase. The core reset falls 2
@@ -354,7 +354,7 @@ ID read first after APB reset                   9 wait states
 ID read decoded at R + 1 after a one-edge       8 wait states
 APB reset
 ``WORDS_DROPPED`` read first after APB reset    9 wait states
-oldest snapshot read, ``apb_reset_snapshot``    10.5 ``pclk`` cycles
+oldest snapshot read, ``apb_reset``             10.6 ``pclk`` cycles
 longest pass interval, slow decoder             2,232 cycles
 ==============================================  ====================
 
@@ -650,7 +650,7 @@ cycle, so a force that did not take hold fails the run.
 4.2 Running
 -----------
 
-``make gate_check`` runs the fourteen runs of the testbench with the
+``make gate_check`` runs the twelve runs of the testbench with the
 checkers, ``workload`` and ``slow_decoder`` again with every gate open,
 the two trace comparisons and the re-estimator unit bench, three runs at
 a time on four threads each. A simulation passes only with exit 0 and

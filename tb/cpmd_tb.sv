@@ -2034,6 +2034,9 @@ module cpmd_tb;
     apb_check(REG_CONFIG, 2, '1, "CONFIG written after APB reset");
     expect_next_limit(2);
     finish_checks();
+
+    apb_reset_pulses();
+    apb_reset_snapshots();
   endtask
 
   // APB reset alone, one edge long or with the snapshot checked after it
@@ -2152,12 +2155,11 @@ module cpmd_tb;
     end
   endtask
 
-  // One-edge APB resets while a frame decodes
-  task automatic run_apb_reset_pulse();
+  // One-edge APB resets while a frame decodes, after the apb_reset run
+  task automatic apb_reset_pulses();
     logic [31:0] data;
     int          waits;
-    cycle_limit = 60000;
-    start_run();
+    cycle_limit += 60000;
 
     // STOP_DROP set and enabled, then one frame decoding
     write_irq_enable(5'(1 << IRQ_STOP_DROP));
@@ -2197,12 +2199,11 @@ module cpmd_tb;
   endtask
 
   // Counter and STATUS reads after APB resets of several lengths
-  task automatic run_apb_reset_snapshot();
+  task automatic apb_reset_snapshots();
     logic [31:0] data;
     bit          error;
     int          waits;
-    cycle_limit = 40000;
-    start_run();
+    cycle_limit += 40000;
 
     // a word outside a frame in every core cycle
     stray_left = 1000000;
@@ -2478,21 +2479,19 @@ module cpmd_tb;
     note($sformatf("test %s, seed %0d, core_clk %0d ps", test_name, seed, func_period_ps));
 
     case (test_name)
-      "workload":           run_workload();
-      "early_stop":         run_early_stop();
-      "backpressure":       run_backpressure();
-      "min_credit":         run_min_credit();
-      "cut_frame":          run_cut_frame();
-      "apb_config":         run_apb_config();
-      "core_reset":         run_core_reset();
-      "apb_reset":          run_apb_reset();
-      "apb_reset_pulse":    run_apb_reset_pulse();
-      "apb_reset_snapshot": run_apb_reset_snapshot();
-      "link_reset":         run_link_reset();
-      "slow_decoder":       run_slow_decoder();
-      "slot_reuse":         run_slot_reuse();
-      "shift":              run_shift();
-      default:              fail($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "early_stop":   run_early_stop();
+      "backpressure": run_backpressure();
+      "min_credit":   run_min_credit();
+      "cut_frame":    run_cut_frame();
+      "apb_config":   run_apb_config();
+      "core_reset":   run_core_reset();
+      "apb_reset":    run_apb_reset();
+      "link_reset":   run_link_reset();
+      "slow_decoder": run_slow_decoder();
+      "slot_reuse":   run_slot_reuse();
+      "shift":        run_shift();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
   end
