@@ -38,6 +38,10 @@ ECO_PORT_HOLD_MARGIN := 8
 # for at sign-off, since the flow's extraction reads setup about 1 ps
 # better than the sign-off's
 ECO_SETUP_MARGIN := 5
+
+# Longest stretch of rail between a clock cell and the strap that feeds
+# it, in um, which the ECO keeps at a row end beside a memory
+ECO_RAIL_END := 6.5
 HOLD_UNCERTAINTY     := $(shell awk '$$1 == "set_clock_uncertainty" && $$2 == "-hold" {print $$3}' constraints/cpmd_common.sdc)
 
 .PHONY: all synth units floorplan place place_repair cts route finish eco final views ci-flow \
@@ -62,7 +66,7 @@ PLACE_KEY     := $(call content_key,place,$(PLACE_FILES))
 CTS_KEY       := $(call content_key,cts,$(CTS_FILES))
 ROUTE_KEY     := $(call content_key,route,$(ROUTE_FILES))
 FINISH_KEY    := $(call content_key,finish,$(FINISH_FILES))
-ECO_KEY       := $(call content_key,eco,$(ECO_FILES),$(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+ECO_KEY       := $(call content_key,eco,$(ECO_FILES),$(ECO_PORT_HOLD_PORTS) $(ECO_PORT_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RAIL_END))
 
 # --------------------------------------------------------------------
 # Synthesis
@@ -153,7 +157,7 @@ $(ECO)/cpmd.odb: $(ECO_KEY) $(RESULTS)/6_final.odb
 	ECO_DIR=$(abspath $(ECO)) ECO_DB=$(abspath $(RESULTS))/6_final.odb \
 	  ECO_SPEF=$(abspath $(RESULTS))/6_final.spef ECO_SDC=$(abspath $(RESULTS))/1_2_yosys.sdc \
 	  ECO_SLOW_LIBS="$(LIBS_slow)" ECO_FAST_LIBS="$(LIBS_fast)" DONT_USE="$(FLOW_DONT_USE)" \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R ECO_RAIL_END=$(ECO_RAIL_END) \
 	  ECO_PORT_HOLD_PORTS="$(ECO_PORT_HOLD_PORTS)" ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
 	  FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
 	  $(call run_layout_tcl,flow/eco.tcl) > $(ECO)/eco.log 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }

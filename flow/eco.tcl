@@ -92,11 +92,112 @@ note [format "port margin: hold uncertainty %.1f ps at %d registers behind %s" \
 set setup_failing [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin}]
 set hold_failing  [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin}]
 
+# --------------------------------------------------------------------
+# Rail ends
+# --------------------------------------------------------------------
+
+# The rows beside a memory end at its halo, and the rails of such a row
+# end are fed by the M5 straps of one side only. Clock buffers and
+# clock gates draw most of a row's current: run s9 dropped 3.02% of VDD
+# at two clock buffers 8 and 10 um from the strap that fed their row
+# end. A clock cell farther than ECO_RAIL_END from that strap is moved
+# towards it.
+set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+set rail_end [expr {round($::env(ECO_RAIL_END) * $dbu)}]
+
+set ::straps {}
+foreach supply {VDD VSS} {
+  set pieces {}
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5" || [$box getDY] <= [$box getDX]} continue
+      lappend pieces [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  if {![llength $pieces]} {
+    utl::error FLW 983 "eco: no M5 strap of $supply"
+  }
+  dict set ::straps $supply $pieces
+}
+
+set ::row_ends {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box  [$inst getBBox]
+  set halo [$inst getHalo]
+  lappend ::row_ends [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box xMax] + [$halo xMax]}] \
+                           [expr {[$box yMin] - [$halo yMin]}] [expr {[$box yMax] + [$halo yMax]}]]
+}
+
+# Distance from a point to the strap that feeds its rail, and the side
+# of that strap, for the supply that is fed from farther away. A memory
+# halo between the point and a strap cuts the rail there.
+proc rail_feed {x y} {
+  set worst {0 0}
+  foreach supply {VDD VSS} {
+    set west -1e12
+    set east 1e12
+    foreach piece [dict get $::straps $supply] {
+      lassign $piece strap low high
+      if {$y < $low || $y > $high} continue
+      if {$strap <= $x && $strap > $west} {set west $strap}
+      if {$strap >= $x && $strap < $east} {set east $strap}
+    }
+    foreach end $::row_ends {
+      lassign $end left right low high
+      if {$y < $low || $y > $high} continue
+      if {$right <= $x && $right > $west} {set west -1e12}
+      if {$left >= $x && $left < $east} {set east 1e12}
+    }
+    set feed [expr {$x - $west <= $east - $x ? [list [expr {$x - $west}] -1] : [list [expr {$east - $x}] 1]}]
+    if {[lindex $feed 0] > [lindex $worst 0]} {
+      set worst $feed
+    }
+  }
+  return $worst
+}
+
+proc clock_cell {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc far_clock_cells {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![clock_cell $inst]} continue
+    set box [$inst getBBox]
+    set feed [rail_feed [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[lindex $feed 0] > $::rail_end} {
+      lappend found [list $inst {*}$feed]
+    }
+  }
+  return $found
+}
+
+set far [far_clock_cells]
+note [format "rail ends: %d clock cells farther than %.1f um from their strap" [llength $far] $::env(ECO_RAIL_END)]
+
 set changed 0
-if {$setup_failing || $hold_failing} {
+if {$setup_failing || $hold_failing || [llength $far]} {
   remove_fillers
   set before [footprint]
   global_route -start_incremental
+
+  # Each far clock cell goes 1 um inside the rail end, and the
+  # legalization below takes it to the nearest free site.
+  foreach item $far {
+    lassign $item inst distance side
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $side * ($distance - $rail_end + $dbu)}] $y
+  }
 
   if {$setup_failing} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
@@ -137,6 +238,8 @@ if {$setup_failing || $hold_failing} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  note [format "rail ends: %d clock cells moved, %d still farther than %.1f um" \
+    [llength $far] [llength [far_clock_cells]] $::env(ECO_RAIL_END)]
 
   # Nets whose pins were added, resized or moved lose their wires, so
   # that the router lays them anew along the new guides.
