@@ -1008,6 +1008,24 @@ that the release asks for at sign-off. On release 1.2.1's layout the
 repair took the least setup slack from +0.9 to +5.5 ps on the flow's
 extraction, with hold at +8.5 ps after it (run t3e).
 
+Before the repair the stage also moves clock cells off the far ends
+of short rows. The rows beside a memory end at its halo, and the rails
+of such a row end are fed by the M5 straps of one side only. Where
+the nearest strap lies behind the memory, a row end of up to 10.4 um
+hangs from one strap (east of the third sample memory, east of each
+engine's second stack memory, west of the a-priori memories). Clock
+buffers and clock gates draw most of a row's current, and in run s9
+two clock buffers 8 and 10 um from their strap dropped VDD by 3.02%
+(21.2 mV) against the 3% limit, while the rest of the row drew about
+10 uW. The stage reads the M5 straps of ``VDD`` and ``VSS`` and the
+memories' halos from the database, finds every buffer or gate on a
+clock net whose rail is fed from farther than ``ECO_RAIL_END`` (6.5 um)
+for either supply, and moves it to 1 um inside that distance, where
+the legalization takes it to the nearest free site. ``eco.txt`` gives
+the count before and after. On run s9's layout it moved 31 clock cells
+and left one at 6.6 um (run r28), and the sign-off's drop check then
+read 2.10% (run s10).
+
 The database and the DEF are written before the extraction, which
 drops the router's patches. The outputs are placed where the sign-off
 configuration expects them, as listed in the following table.
@@ -1301,6 +1319,11 @@ sessions           ``GATE_TIMEOUT=5``                               every sessio
 
 15 Metal-only ECO
 =================
+
+This section gives release 1.3's metal-only ECO as it ran at commit
+1a97632. Release 1.4 holds the change in the RTL and is a new layout
+of the committed flow, so the ECO's make includes are no longer read by the
+Makefile, and its scripts and patches stay in the tree unchanged.
 
 15.1 Method
 -----------

@@ -18,41 +18,41 @@ straps. The block's sign-off status is kept in the README.
 
 Every figure that a new layout can change is given in this section,
 and the later sections refer to it. Each figure names the run that
-made it. The runs are listed in the Tomelloso-CPMD run table. Run s7
-is the whole sign-off of release 1.2.1, whose ``make signoff`` built the
-layout again from a clean checkout, and the views of s7 are the views
-that ``make views`` wrote in that build, which the sign-off held equal
-to the committed ones.
+made it. The runs are listed in the Tomelloso-CPMD run table. Run s10
+is the whole sign-off of release 1.4, whose ``make signoff`` built the
+layout from a clean checkout, and the views of s10 are the views that
+``make views`` wrote in that build, which the sign-off held equal to
+the committed ones.
 
 ====================================  ======================================  ============
 Figure                                Value                                   Run
 ====================================  ======================================  ============
-outline                               300.133 x 237.559 um (71,299 um2)       views of s7
-signal pins                           289, of which 120 south on M3, 100      views of s7
+outline                               300.133 x 237.559 um (71,299 um2)       views of s10
+signal pins                           289, of which 120 south on M3, 100      views of s10
                                       east on M4 and 69 west on M4
-pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of s7
+pin shapes                            0.018 x 0.037 um on M3, 0.084 x 0.024   views of s10
                                       um on M4, each touching the edge
-supply pins                           28 VDD and 28 VSS straps on M9,         views of s7
+supply pins                           28 VDD and 28 VSS straps on M9,         views of s10
                                       1.6 um wide, from y = 1.071 to
                                       236.259 um
-first VSS strap                       x = 2.28 to 3.88 um                     views of s7
-first VDD strap                       x = 5.48 to 7.08 um                     views of s7
-last VDD strap                        x = 297.08 to 298.68 um                 views of s7
-mean clock arrival, ``core_clk``      343.3 ps at SS, 211.8 ps at FF          views of s7
-mean clock arrival, ``pclk``          86.2 ps at SS, 53.1 ps at FF            views of s7
-reference register, ``core_clk``      ``u_reestimator.g_engine[0].u_step.     views of s7
-                                      s3_best_i[8]$_DFF_P_``
-reference register, ``pclk``          ``u_control.u_apb_regs.                 views of s7
-                                      count_copy[58]$_DFFE_PP_``
-setup slack, worst mode and corner    +6.1 ps (``func`` at SS)                s7
-hold slack, worst mode and corner     +7.1 ps (``func`` at FF)                s7
-static IR drop, worst rail            2.52% of 0.7 V (17.6 mV)                s7
-share of the 3% drop limit            84%                                     s7
-power at TT, sustained workload       190.6 mW, with 2 mW for each memory     s7
-power at TT, ``slow_decoder`` run     110.9 mW, with 2 mW for each memory     w8
-scan chain lengths                    1,841 or 1,842 flops on each            s7
-                                      ``core_clk`` chain, 166 on ``pclk``
-model against flat, largest gap       0.5 ps                                  views of s7
+first VSS strap                       x = 2.28 to 3.88 um                     views of s10
+first VDD strap                       x = 5.48 to 7.08 um                     views of s10
+last VDD strap                        x = 297.08 to 298.68 um                 views of s10
+mean clock arrival, ``core_clk``      328.0 ps at SS, 201.3 ps at FF          views of s10
+mean clock arrival, ``pclk``          90.6 ps at SS, 55.9 ps at FF            views of s10
+reference register, ``core_clk``      ``g_engine[1].u_engine.u_acs_forward.   views of s10
+                                      best_1[2][1][1]$_DFF_P_``
+reference register, ``pclk``          ``u_control.u_apb_regs.                 views of s10
+                                      need$_DFFE_PP_``
+setup slack, worst mode and corner    +2.6 ps (``func`` at SS)                s10
+hold slack, worst mode and corner     +8.3 ps (``func`` at FF)                s10
+static IR drop, worst rail            2.10% of 0.7 V (14.7 mV)                s10
+share of the 3% drop limit            70%                                     s10
+power at TT, sustained workload       191.3 mW, with 2 mW for each memory     s10
+power at TT, ``slow_decoder`` run     111.2 mW, with 2 mW for each memory     w10
+scan chain lengths                    1,841 or 1,842 flops on each            s10
+                                      ``core_clk`` chain, 168 on ``pclk``
+model against flat, largest gap       0.8 ps                                  views of s10
 ====================================  ======================================  ============
 
 The pins lie in the groups given in the following table, each with the
@@ -92,20 +92,20 @@ describes. The following table gives the result.
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 Port               Clock         Figure                     SS flat  SS model  Diff  FF flat  FF model  Diff
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
-``smp_valid``      ``core_clk``  setup                      -116.4   -116.4    +0.0  -104.8   -104.8    +0.0
-``smp_valid``      ``core_clk``  hold                       210.4    210.4     +0.0  158.0    158.0     +0.0
-``smp_ready``      ``core_clk``  clock to output, latest    577.1    577.6     +0.5  321.5    321.6     +0.1
-``smp_ready``      ``core_clk``  clock to output, earliest  483.6    483.3     -0.3  277.2    277.1     -0.1
-``dec_rx_valid``   ``core_clk``  setup                      -130.8   -130.8    +0.0  -114.6   -114.6    +0.0
-``dec_rx_valid``   ``core_clk``  hold                       227.4    227.4     +0.0  174.7    174.7     +0.0
-``dec_tx_valid``   ``core_clk``  clock to output, latest    500.8    501.1     +0.3  299.9    300.2     +0.3
-``dec_tx_valid``   ``core_clk``  clock to output, earliest  420.9    420.7     -0.2  257.3    257.2     -0.1
-``apb_psel``       ``pclk``      setup                      474.2    474.2     +0.0  211.5    211.5     +0.0
-``apb_psel``       ``pclk``      hold                       -34.4    -34.4     +0.0  -4.7     -4.7      +0.0
-``apb_prdata[0]``  ``pclk``      clock to output, latest    258.7    258.9     +0.2  133.0    133.1     +0.1
-``apb_prdata[0]``  ``pclk``      clock to output, earliest  214.4    214.3     -0.1  114.0    114.0     +0.0
-``irq``            ``pclk``      clock to output, latest    273.9    274.1     +0.2  138.7    138.7     +0.0
-``irq``            ``pclk``      clock to output, earliest  222.1    222.0     -0.1  118.5    118.4     -0.1
+``smp_valid``      ``core_clk``  setup                      -65.2    -65.2     +0.0  -81.1    -81.1     +0.0
+``smp_valid``      ``core_clk``  hold                       172.1    172.1     +0.0  134.8    134.8     +0.0
+``smp_ready``      ``core_clk``  clock to output, latest    590.2    591.0     +0.8  323.7    324.1     +0.4
+``smp_ready``      ``core_clk``  clock to output, earliest  489.1    488.8     -0.3  278.9    278.7     -0.2
+``dec_rx_valid``   ``core_clk``  setup                      -115.4   -115.4    +0.0  -98.5    -98.5     +0.0
+``dec_rx_valid``   ``core_clk``  hold                       210.0    210.0     +0.0  154.8    154.8     +0.0
+``dec_tx_valid``   ``core_clk``  clock to output, latest    492.4    492.8     +0.4  284.2    284.5     +0.3
+``dec_tx_valid``   ``core_clk``  clock to output, earliest  416.7    416.5     -0.2  245.2    245.1     -0.1
+``apb_psel``       ``pclk``      setup                      440.7    440.7     +0.0  203.7    203.7     +0.0
+``apb_psel``       ``pclk``      hold                       -35.5    -35.5     +0.0  -3.6     -3.6      +0.0
+``apb_prdata[0]``  ``pclk``      clock to output, latest    261.0    261.2     +0.2  135.1    135.2     +0.1
+``apb_prdata[0]``  ``pclk``      clock to output, earliest  216.7    216.7     +0.0  116.0    116.0     +0.0
+``irq``            ``pclk``      clock to output, latest    291.0    291.2     +0.2  147.1    147.2     +0.1
+``irq``            ``pclk``      clock to output, earliest  241.3    241.3     +0.0  127.5    127.5     +0.0
 =================  ============  =========================  =======  ========  ====  =======  ========  ====
 
 Times are in ps and count from the clock edge at the block's clock
@@ -470,14 +470,16 @@ given as the slow model's, and with one figure removed.
 10 Open items
 =============
 
-The whole sign-off of the layout that these views come from (run s7)
-gave SIGNOFF PASS, and so did the whole sign-off of the same layout
-rebuilt in run s8 and of its release 1.3 ECO (section 13). No item of
-the project's own is open. The mean
-``core_clk`` arrival at FF is within its limit by 0.2 ps only. The
-sample writer's clock gate opens in the cycle of the first word, not
-one cycle before, because its request is the port capture register
-itself (block specification, 2.3).
+The whole sign-off of the layout that these views come from (run s10)
+gave SIGNOFF PASS. One target of the project's own is open: the last
+global-route round leaves 12 tracks of overflow in the north engine
+band and 5 in the south, which the chip does not see, since detailed
+routing ends with 0 violations. The setup slack of +2.6 ps at SS lies
+on ``dec_tx_credit`` into its port register, so a chip that spends
+its whole input budget on that port has that margin alone. The sample
+writer's clock gate opens in the cycle of the first word, not one
+cycle before, because its request is the port capture register itself
+(block specification, 2.3).
 
 Memory timing, power and drop rest on the memories' typical-only
 models (section 7).
@@ -640,3 +642,48 @@ except the following (``runs/s8_eco.rst``): worst setup +6.7 ps
 against +6.1 ps (the same ``dec_rx_data[32]`` path), hold +7.1 ps,
 mean clock arrivals within 0.01 ps of the base's, static drop 2.52%
 and power 190.6 mW on the workload, as in the base.
+
+14 Changes in release 1.4
+=========================
+
+Release 1.4 mends two faults of the APB side's reset and is a new
+layout of the committed flow from the RTL, which now also holds
+``STATUS`` bit 3 of release 1.3. The outline, the pins and their LEF
+abstract, the memories' places, the supply mesh and the port budgets
+are those of release 1.3, and ``views/cpmd.lef`` is unchanged byte for
+byte. Cells, placement, clock tree and wiring are new, so a chip that
+has taped out release 1.3 needs every mask of the block's area anew.
+The figures of section 1 are those of this layout (run s10).
+
+14.1 Function
+-------------
+
+The changes that the chip sees are given in the following table. The
+interface specification (4.3) gives the wait states and the snapshot
+bound.
+
+==================================  ==========================================
+Case                                Release 1.4
+==================================  ==========================================
+``presetn`` low at one ``pclk``     no transfer completes before the reset
+edge                                handover, a write that completes is kept,
+                                    and ``irq`` stays low once it has fallen
+first transfer after an APB reset   waits also for a status snapshot loaded
+                                    after the reset, at most 11 wait states,
+                                    or 18 for a ``CONFIG`` write
+first counter or ``STATUS`` read    returns a snapshot loaded after the
+after an APB reset                  reset, never one from before it
+core event during an APB reset      sets its ``IRQ_STATUS`` bit after the
+                                    reset ends, as before
+``STATUS`` bit 3                    as in release 1.3
+==================================  ==========================================
+
+14.2 Views and sign-off
+-----------------------
+
+The Liberty models and the SDC of each mode are built anew from the
+new layout, and the sign-off held the committed ones equal to those
+built in run s10. The reference registers of the port delays in the SDC
+are new (section 1). Run s10, ``make signoff``
+from a clean checkout of commit 2721354, gave SIGNOFF PASS with 29
+checks passed.

@@ -362,25 +362,25 @@ longest pass interval, slow decoder             2,232 cycles
 --------
 
 The results of the twelve runs in Verilator are given in the following
-table, with each run's processor time in the sign-off's bench check of
-the bench that includes the cut handover. They took 9.7 s together, on
-a machine shared with other jobs, against the 40 s allowed. Seeds 2 and 3 gave the same results.
+table, with each run's processor time in the bench check of whole
+sign-off s10, on a machine shared with other jobs. They took 5.9 s
+together, against the 40 s allowed.
 
 =============  ======  ======  ========  =======  ======
 Run            Result  Frames  Passes    Beats    Time
 =============  ======  ======  ========  =======  ======
-workload       pass    10      99        50,688   1.9 s
-early_stop     pass    12      37        18,991   0.9 s
-backpressure   pass    8       20        10,240   0.8 s
-min_credit     pass    5       7         3,584    0.3 s
-cut_frame      pass    8       21        10,752   0.6 s
-apb_config     pass    11      43        22,016   1.6 s
-core_reset     pass    9       23        11,928   0.7 s
-apb_reset      pass    8       38        19,456   0.9 s
-link_reset     pass    11      36        19,032   1.2 s
-slow_decoder   pass    6       15        7,680    0.4 s
+workload       pass    10      99        50,688   1.7 s
+early_stop     pass    12      37        18,991   0.4 s
+backpressure   pass    8       20        10,240   0.3 s
+min_credit     pass    5       7         3,584    0.2 s
+cut_frame      pass    8       21        10,752   0.3 s
+apb_config     pass    11      43        22,016   0.7 s
+core_reset     pass    9       23        11,928   0.5 s
+apb_reset      pass    8       38        19,456   0.6 s
+link_reset     pass    11      36        19,032   0.5 s
+slow_decoder   pass    6       15        7,680    0.3 s
 slot_reuse     pass    6       11        5,632    0.2 s
-shift          pass    4       6         3,072    0.2 s
+shift          pass    4       6         3,072    0.1 s
 =============  ======  ======  ========  =======  ======
 
 3.3 Findings
@@ -400,14 +400,15 @@ specified as well (I 4.3) and checked in the core_reset run.
 3.4 Coverage
 ------------
 
-The sign-off's coverage check over the twelve runs is given in the
-following table.
+The coverage check of whole sign-off s10 over the twelve runs is given
+in the following table. The RTL has 1,573 lines and 625 branch arms,
+and the same 8 lines and 8 arms are left as below.
 
 =========  ========  ===========  =======
 Measure    Covered   Share        Bar
 =========  ========  ===========  =======
-lines      1,555     99.5%        90%
-branches   609       98.7%        90%
+lines      1,565     99.5%        90%
+branches   617       98.7%        90%
 =========  ========  ===========  =======
 
 With the clock gating of release 1.1 the RTL has 1,563 lines and 617
@@ -1062,8 +1063,8 @@ All twelve runs of the patched bench also passed on the patched copy in
 the same simulator (``STATUS_RUNS`` set to all of them), in 2 to 8 s
 each. Built by Verilator with ``--binary --timing``, as the sign-off
 builds its bench, the core_reset and apb_reset runs passed with the
-same reads, in 0.5 and 0.6 s. The patched bench has not yet been run
-in the sign-off's own bench check.
+same reads, in 0.5 and 0.6 s. Since the bench holds bit 3, the
+sign-off's bench check of run s10 ran it.
 
 The three reads at an edge that allows either showed the new value.
 In the RTL the new value reaches a read at A + 2 when ``core_alive``
@@ -1083,7 +1084,8 @@ The apb_reset run passed there, since the core is out of reset
 whenever it reads ``STATUS``. Mutant 99, made by hand on a copy of the
 patched RTL (the ``need`` update of a cut handover removed), still
 failed the patched core_reset run on its bit 2 and wait-state checks.
-The sign-off's own mutant check has not been run on the patched copy. The unit bench of the control unit failed
+The sign-off's mutant check ran on the bench with bit 3 in run s10
+(28 of 30 and 15 of 20). The unit bench of the control unit failed
 on the unpatched RTL with ``STATUS frozen in core reset, bit 3 set:
 read 00000003, expected 0000000b`` and passed on the patched one.
 

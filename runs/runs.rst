@@ -207,4 +207,42 @@ s8er   ecd2167  ECO of s8 with the   +6.7      0.00      +7.1      n/a       0  
 w9     ecd2167  power of the ECO of  n/a       n/a       n/a       n/a       n/a    23,827      release 1.3: metal-only
                 s8 on slow_decoder:                                                             ECO on release 1.2.1,
                 110.9 mW                                                                        core reset in STATUS
+b0     1a97632  GDS after the ECO:   +5.5      0.00      +8.5      0 / 0     0      not read    release 1.4: APB reset
+                release 1.2.1                                                                   mends, engine-band check
+                rebuilt, DEF equal                                                              and a new layout
+r24    a89954d  GDS after the ECO,   +6.5      0.00      +8.6      12 / 5    0      23,873      release 1.4: APB reset
+                mended RTL                                                                      mends, engine-band check
+                                                                                                and a new layout
+r25    a89954d  GDS after the ECO,   +4.5      0.00      +9.6      8 / 1     0      not read    release 1.4: APB reset
+                screens below the                                                               mends, engine-band check
+                pin corners                                                                     and a new layout
+r26    a89954d  GDS after the ECO,   +5.1      0.00      +8.8      7 / 2     0      not read    release 1.4: APB reset
+                screens below the                                                               mends, engine-band check
+                far sides                                                                       and a new layout
+c14    13bb2ec  CI on a clean clone  +4.8      0.00      +10.7     12 / 5    0      not read    release 1.4: APB reset
+                beside s9: pass in                                                              mends, engine-band check
+                821 s                                                                           and a new layout
+s9     13bb2ec  whole sign-off from  +3.6      0.00      +8.2      12 / 5    0      23,873      release 1.4: APB reset
+                a clean clone: FAIL                                                             mends, engine-band check
+                (ir, 3.02%)                                                                     and a new layout
+r27    13bb2ec  GDS after the ECO,   +8.2      0.00      +8.1      10 / 3    0      not read    release 1.4: APB reset
+                halos grown: mean                                                               mends, engine-band check
+                arrival over its                                                                and a new layout
+                limits
+r28    3b9b341  GDS after the ECO,   +5.3      0.00      +8.9      12 / 5    0      not read    release 1.4: APB reset
+                rail-end moves                                                                  mends, engine-band check
+                                                                                                and a new layout
+i28    3b9b341  drop check of r28:   n/a       n/a       n/a       n/a       n/a    n/a         release 1.4: APB reset
+                pass, 2.10%                                                                     mends, engine-band check
+                                                                                                and a new layout
+s10    2721354  whole sign-off from  +2.6      0.00      +8.3      12 / 5    0      23,903      release 1.4: APB reset
+                a clean clone: PASS                                                             mends, engine-band check
+                                                                                                and a new layout
+w10    6f0e826  power of s10's       n/a       n/a       n/a       n/a       n/a    23,903      release 1.4: APB reset
+                database on                                                                     mends, engine-band check
+                slow_decoder: 111.2                                                             and a new layout
+                mW
+c15    6f0e826  CI on a clean clone  +3.5      0.00      +10.9     12 / 5    0      not read    release 1.4: APB reset
+                beside w10: pass in                                                             mends, engine-band check
+                668 s                                                                           and a new layout
 =====  =======  ===================  ========  ========  ========  ========  =====  ==========  ==========================
