@@ -471,15 +471,16 @@ given as the slow model's, and with one figure removed.
 =============
 
 The whole sign-off of the layout that these views come from (run s10)
-gave SIGNOFF PASS. One target of the project's own is open: the last
-global-route round leaves 12 tracks of overflow in the north engine
-band and 5 in the south, which the chip does not see, since detailed
-routing ends with 0 violations. The setup slack of +2.6 ps at SS lies
-on ``dec_tx_credit`` into its port register, so a chip that spends
-its whole input budget on that port has that margin alone. The sample
-writer's clock gate opens in the cycle of the first word, not one
-cycle before, because its request is the port capture register itself
-(block specification, 2.3).
+gave SIGNOFF PASS, but release 1.4 is not signed off, because the
+engine-band overflow target is missed: the last global-route round
+leaves 12 tracks of overflow in the north engine band and 5 in the
+south, which the chip does not see, since detailed routing ends with 0
+violations. The setup slack of +2.6 ps at SS lies on ``dec_tx_credit``
+into its port register, so a chip that spends its whole input budget
+on that port has that margin alone. The sample writer's clock gate
+opens in the cycle of the first word, not one cycle before, because
+its request is the port capture register itself (block specification,
+2.3).
 
 Memory timing, power and drop rest on the memories' typical-only
 models (section 7).

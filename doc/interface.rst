@@ -199,9 +199,15 @@ next pass.
 ---------------------
 
 A frame takes a decoding slot when a slot is free and the link is up,
-oldest complete frame first. No frame takes a slot while the link is
-down. A complete frame takes a free slot at the third ``core_clk`` edge
-after the edge that takes its last word, if the link is up then. At its first pass the slot latches the iteration limit. A
+oldest complete frame first. For this the detector sees
+``dec_peer_up`` one cycle late: no frame takes a slot at a
+``core_clk`` edge if ``dec_link_up`` is low just before it or
+``dec_peer_up`` was low at the edge before it. A complete frame takes
+a free slot at the third ``core_clk`` edge after the edge that takes
+its last word if ``dec_link_up`` is high just before that edge and
+``dec_peer_up`` was high at the second edge; if ``dec_peer_up`` is
+low from the third edge, the frame is then aborted with the link as
+in 3.3. At its first pass the slot latches the iteration limit. A
 pass is final when the frame's pass count reaches at least its latched
 limit. A frame ends with the stop report of any pass. ``FRAMES_DONE``
 counts frames ended by a stop report and sets ``IRQ_STATUS.DONE``.
